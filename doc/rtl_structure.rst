@@ -1,0 +1,90 @@
+RTL structure
+=============
+
+The RTL is SystemVerilog, one module per file in ``rtl/``, with every module name starting ``hic_``. The top
+``hic`` holds the reset synchronizers, the APB slave, the register file and two large units: ``hic_front``
+(input stage, equalizer lanes, error unit, remodulator) and ``hic_back`` (ring, snapshot, transform engine,
+inversion, canceller and the job sequencer). SRAMs, clock gates and synchronizers sit behind the wrappers
+``hic_ram_*``, ``hic_clock_gate`` and ``hic_sync``. ``LANES`` is a parameter of ``hic``, ``hic_front`` and
+``hic_back``, and its default is the chosen value.
+
+Every unit resets asynchronously on ``reset_n``, the core reset from ``hic_reset_sync``. Each unit instantiates
+its own root clock gate (``hic_clock_gate``) with a registered enable and ``scan_en`` on SCE.
+
+Front to back
+-------------
+
+All signals are in the ``clk`` domain. Pulses are one cycle long.
+
+=====================  =====  ======  ==========================================================================
+Signal                 Dir.   Width   Meaning
+=====================  =====  ======  ==========================================================================
+snapshot_write         f->b   1       write ``snapshot_data`` to snapshot word ``snapshot_address``
+snapshot_address       f->b   6       half times 32 plus word
+snapshot_data          f->b   64      two taps, see Snapshot memory
+snapshot_half          b->f   1       the half that the next symbol will own
+strobe_hold            b->f   1       neither half is free: a strobe sample must not start its slot
+ring_hold              b->f   1       no slot may start, because its ring write could overwrite a pending window
+symbol_open            f->b   1       pulse at the start of a slot that opens a symbol (it owns ``snapshot_half``)
+open_spike_index       f->b   6       the new symbol's SPIKE_INDEX, valid with ``symbol_open``
+open_clip              f->b   15      the new symbol's CLIP, valid with ``symbol_open``
+open_cancel_shift      f->b   5       the new symbol's CANCEL_SHIFT, valid with ``symbol_open``
+symbol_drop            f->b   1       pulse: the open symbol is dropped (it comes before the next ``symbol_open``)
+ring_write             f->b   1       write ``ring_data`` as the next sample of the ring
+ring_data              f->b   56      ring word bits 55:0 (bits 63:56 are written as zero)
+ring_first             f->b   1       with ``ring_write``: this sample opened the most recent symbol
+ring_last              f->b   1       with ``ring_write``: this sample is position 2,159 of the open symbol
+=====================  =====  ======  ==========================================================================
+
+Ring writes come in sample order, at most one every 32 cycles, and at most two samples are between the start
+of their slot and their ring write. The back holds the ring write pointer (the sample count modulo 3,072). A
+symbol's tap job may start once its ``ring_first`` write is done, which is after all its snapshot writes.
+
+Register file to units
+----------------------
+
+The register file drives the pending configuration fields, named ``config_`` plus the field name in lower case
+(``config_enable``, ``config_step[3:0]``, ``config_leak[3:0]``, ``config_spike_value[15:0]``,
+``config_spike_index[5:0]``, ``config_modulus[23:0]``, ``config_amplitude[14:0]``, ``config_clip[14:0]``,
+``config_cancel_shift[4:0]``). The front latches them at each accepted strobe sample and passes on what the
+back needs with ``symbol_open``. The front returns ``metric[31:0]`` and ``dropped_count[15:0]``, and the back
+``symbol_count[15:0]``.
+
+APB handshake
+-------------
+
+``hic_apb`` (``pclk``) and ``hic_regs`` (``clk``) exchange a four-phase handshake. The ``pclk`` side raises
+``request`` with ``request_write``, ``request_address[7:0]`` and ``request_wdata[31:0]`` stable, and holds
+them until it has seen ``acknowledge`` high. The ``clk`` side answers with ``acknowledge``, holding
+``response_rdata[31:0]`` and ``response_error`` stable while it is high, and drops it after ``request`` has
+fallen. Each side synchronizes the other's level with ``hic_sync``.
+
+Transform engine inside the back
+--------------------------------
+
+``hic_engine`` owns the two working-set macros, the twiddle table and the butterfly. The rest of ``hic_back``
+feeds it and reads its results through the ports below (all ``clk`` domain).
+
+=====================  =====  ======  ==========================================================================
+Signal                 Dir.   Width   Meaning
+=====================  =====  ======  ==========================================================================
+job_start              in     1       pulse: start a transform; the engine is idle
+job_tap                in     1       with ``job_start``: tap job halving rule (else every stage halves)
+job_busy               out    1       high from ``job_start`` until the last write of stage 11
+job_done               out    1       pulse with the last write of stage 11
+load_valid             in     1       stage-1 input pair ``b`` (pairs come in order 0 .. 1,023, with gaps)
+load_a                 in     32      point ``b`` as ``{im, re}``, already scaled
+load_b                 in     32      point ``b + 1024``
+bin_write_a            out    1       last stage: first output of a butterfly
+bin_number_a           out    11      its bin number ``k``
+bin_value_a            out    32      its value ``{im, re}``
+bin_write_b            out    1       last stage: second output (bin ``k + 1024``), same cycle
+bin_number_b           out    11
+bin_value_b            out    32
+point_read             in     1       read one bin of the finished transform while the engine is idle
+point_bin              in     11      bin number ``k`` (the engine reads address ``bitrev11(k)``)
+point_data             out    32      the point, exactly two cycles after ``point_read``
+=====================  =====  ======  ==========================================================================
+
+The engine accepts a load pair in every cycle in which ``load_valid`` is high, without backpressure. Bin numbers
+on every port are natural, and the engine applies the bit reversal and the bank mapping itself.

@@ -1,0 +1,448 @@
+Host interference canceller: specification
+==========================================
+
+The block removes the analog FM host of a hybrid FM IBOC signal from the primary digital sidebands before OFDM
+demodulation. It learns an equalizer for the host with a constant-modulus filter, rebuilds a clean
+constant-envelope host from the equalizer output, transforms the received signal and the rebuilt host over each
+OFDM symbol, and subtracts the host, passed through the channel that the equalizer has measured, bin by bin. It
+is one flat block (top module ``hic``) on IHP SG13G2 with seven kit SRAMs, a 100 MHz core clock ``clk`` and an
+asynchronous 50 MHz APB clock ``pclk``.
+
+This document is the contract for the reference model, the RTL and the testbench. Every arithmetic step below is
+bit-exact. Where a figure was first estimated in the plan, it is derived again here.
+
+Notation
+--------
+
+All values are two's complement integers. A complex value ``v`` has components ``v.re`` and ``v.im`` and every
+operation on it acts on each component. We use these operators throughout:
+
+=================  ==============================================================================================
+``a >>> s``        arithmetic shift right by ``s`` bits (floor division by 2\ :sup:`s`)
+``rnd(a, s)``      ``(a + 2**(s-1)) >>> s`` for ``s >= 1`` (round half up), and ``a`` for ``s = 0``
+``sat16(a)``       ``a`` clipped to the range -32,768 to 32,767
+``conj(v)``        ``(v.re, -v.im)``
+``u * v``          complex product: ``(u.re*v.re - u.im*v.im, u.re*v.im + u.im*v.re)``, exact
+=================  ==============================================================================================
+
+Intermediate results are exact (wide enough never to wrap) unless ``sat16`` is applied. ``LANES`` is the number
+of equalizer lanes (1 to 3) and ``L = 16 * LANES`` the number of equalizer taps.
+
+Data flow
+---------
+
+Each accepted sample opens a 32-cycle slot in which it runs through the equalizer lanes. The equalizer output
+goes to the error unit, which finishes the constant-modulus error for the next slot's tap update, and to the
+host remodulator, which turns it into a constant-envelope host sample. The received sample and its remodulated
+host are written together into one word of the sample ring, about two slots after the sample was accepted.
+
+The taps that the equalizer holds at the first sample of a symbol are stored in the snapshot memory. The
+transform engine takes them (the tap job), transforms them, and the channel inversion turns the result into the
+channel estimate over the 382 sideband bins. When the symbol's last sample is in the ring, the engine
+transforms the received window and then the host window (the window job), and the canceller streams the 382
+corrected sideband bins out of the east edge.
+
+The engine runs one job at a time, in this order: tap job of symbol 0, window job of symbol 0, tap job of
+symbol 1, window job of symbol 1, and so on. Symbol n's tap job starts once symbol n-1's window job has sent its
+last bin into the output buffer, and normally runs while symbol n is still being received. Symbol n's window job
+starts once its last sample is in the ring and its tap job has finished, and it uses only the estimate that its
+own tap job made.
+
+Equalizer
+---------
+
+Filter
+~~~~~~
+
+The equalizer holds taps ``w[0] .. w[L-1]`` (complex, 16 bits each component) and a delay line of the received
+samples ``x(n)`` (12 bits each component). Lane ``l`` holds taps ``16*l .. 16*l+15`` and the delay-line entries
+that they need. The output for sample ``n`` is
+
+.. code-block:: text
+
+   acc(n) = sum over k = 0 .. L-1 of w[k] * x(n-k)          exact
+   y(n)   = sat16(rnd(acc(n), 14))                           per component
+
+A tap value of 16,384 is a gain of one. Samples before the first sample after a reset or restart count as zero.
+
+Slot schedule and the tap loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is 32 cycles. In cycles 0 to 15 each lane multiplies tap ``k`` (its local index) with the matching
+delay-line entry for sample ``n``, in cycle ``k``. In cycles 16 to 31 each lane updates its tap ``k`` in cycle
+``16 + k`` for sample ``n-1``. So ``y(n)`` is computed with the taps after the updates of all samples up to
+``n-2``. A slot begins only when a sample is available, and the arithmetic depends only on the order of the
+samples, never on the gaps between them.
+
+The update of tap ``k`` for sample ``m = n-1`` is
+
+.. code-block:: text
+
+   u[k] = rnd(e(m) * conj(x(m-k)), 12 + STEP)                exact, fits 18 bits
+   leak(w) = 0 if LEAK = 0, else w >>> LEAK                  per component, floor
+   w[k] = sat16(w[k] - leak(w[k]) + u[k])                    per component
+
+``STEP`` (0 to 15) and ``LEAK`` (0 to 15) are configuration fields. The read of ``w[k]``, the leak, the
+three-input add, the saturation and the write-back happen in one cycle, and ``u[k]`` is computed and registered
+in the cycle before.
+
+Error unit
+~~~~~~~~~~
+
+For each equalized sample:
+
+.. code-block:: text
+
+   p(n)  = y.re(n)**2 + y.im(n)**2                           unsigned, 32 bits
+   d(n)  = sat16(rnd(MODULUS - p(n), 10))
+   e(n)  = (sat16(rnd(y.re(n) * d(n), 8)), sat16(rnd(y.im(n) * d(n), 8)))
+
+``MODULUS`` is the target squared modulus (24-bit configuration field). ``e(n)`` is ready before the update pass
+of the next slot, whatever the gap between samples. The four products share one 16 by 16 multiplier.
+
+The convergence metric is the sum of ``abs(d(n))`` over the 2,160 samples of a symbol. It is loaded into the
+METRIC register when the error of the symbol's last sample (position 2,159) is done, and holds until the next
+completed symbol.
+
+Start-up state
+~~~~~~~~~~~~~~
+
+The constant-modulus algorithm has a fixed point at all-zero taps, so the taps never start at zero. After a core
+reset, and when a symbol start latches ``ENABLE = 1`` while the active set had ``ENABLE = 0``, the equalizer
+restarts: every tap is zero except ``w[SPIKE_INDEX] = (SPIKE_VALUE, 0)``, the delay line is zero and
+``e = 0``. A restart at a symbol start happens before that sample's filter pass, with the newly latched fields.
+
+Host remodulator
+----------------
+
+The remodulator limits ``y(n)`` to a constant envelope while keeping its phase. It runs a CORDIC in vectoring
+mode on ``y`` and, in the same iterations, rotates the vector ``(AMPLITUDE, 0)`` the opposite way, so the second
+vector ends at the phase of ``y``. All vectors are 20 bits wide and all shifts are floor shifts.
+
+.. code-block:: text
+
+   (vx, vy) = y(n), or (1, 0) if y(n) = (0, 0)
+   flip = 1 if vx < 0, and then (vx, vy) = (-vx, -vy); else flip = 0
+   (ax, ay) = (AMPLITUDE, 0)
+   for i = 0 .. 13:
+       if vy >= 0:  (vx, vy, ax, ay) = (vx + (vy >>> i), vy - (vx >>> i), ax - (ay >>> i), ay + (ax >>> i))
+       else:        (vx, vy, ax, ay) = (vx - (vy >>> i), vy + (vx >>> i), ax + (ay >>> i), ay - (ax >>> i))
+   if flip: (ax, ay) = (-ax, -ay)
+   s(n) = (sat16(ax), sat16(ay))
+
+The right-hand sides use the values from before the iteration. The magnitude of ``s(n)`` is about
+1.6468 times ``AMPLITUDE``, so ``AMPLITUDE`` must stay below 19,895 for the output not to saturate. A zero
+input gives the host at phase zero, so the inversion and the canceller never see an undefined host.
+
+Sample ring
+-----------
+
+The ring holds the last 3,072 samples. Sample ``j`` (counted from the last core reset) is held in ring macro
+``j mod 3`` at word ``(j div 3) mod 1024``. The 64-bit word is
+
+=========  ====================
+Bits       Field
+=========  ====================
+11:0       ``x.re`` (received)
+23:12      ``x.im``
+39:24      ``s.re`` (host)
+55:40      ``s.im``
+63:56      zero
+=========  ====================
+
+Samples ``j`` and ``j + 1024`` always lie in different macros, so the loader reads two of them in one cycle. A
+ring write (at most one every 32 cycles) wins over a loader read of the same macro, and the loader then waits
+one cycle.
+
+A new slot is not started while the ring write of its sample could overwrite a sample that a pending window
+still needs. The held sample then keeps ``sample_ready`` low, so no sample is lost.
+
+Symbols and windows
+-------------------
+
+A symbol is the sample that carries ``symbol_start`` and the 2,159 samples after it (positions 0 to 2,159).
+The configuration set is latched by every accepted sample with ``symbol_start`` and applies from that sample on
+(see Registers). A strobe that arrives before position 2,159 of the open symbol drops that symbol: it sends no
+bins, the DROPPED counter counts it, and the strobe opens a new symbol. Samples after position 2,159 with no new
+strobe are equalized and written to the ring but belong to no symbol.
+
+With ``d = SPIKE_INDEX`` of the symbol, the windows of a symbol are
+
+=================  ==========================================
+Window             Positions
+=================  ==========================================
+host window        112 .. 2,159 (host part of the ring words)
+received window    112-d .. 2,159-d (received part)
+=================  ==========================================
+
+The equalizer delays the host by the spike position ``d``, so the host in the host window is that of received
+positions ``112-d .. 2,159-d``. Taking the received window ``d`` samples earlier, inside the 112-sample cyclic
+prefix, lines the two windows up. The received bins then carry a fixed phase ramp of ``exp(-j*2*pi*k*d/2048)``
+on bin ``k`` against the nominal window 112 .. 2,159, which the demodulator takes out as a timing offset.
+
+A received sample enters the transform as ``16 * x`` (the 12-bit sample placed in the top of 16 bits). A host
+sample enters as ``s``.
+
+Transform engine
+----------------
+
+The engine computes a 2,048-point radix-2 decimation-in-frequency transform in place, one butterfly a cycle,
+in 11 stages. Stage ``t`` (1 to 11) has span ``m = 2**(11-t)``. Its butterfly ``b`` (0 to 1,023) works on the
+points ``p = (b div m) * 2m + (b mod m)`` and ``p + m`` with twiddle index ``r = (p mod m) * 2**(t-1)``:
+
+.. code-block:: text
+
+   A = X[p], B = X[p+m], D = A - B, P = D * W(r)           exact
+   halving stage:   X[p] = sat16(rnd(A + B, 1)),  X[p+m] = sat16(rnd(P, 15))
+   other stage:     X[p] = sat16(A + B),          X[p+m] = sat16(rnd(P, 14))
+
+Every stage of a window transform halves. The output is in bit-reversed order: bin ``k`` ends at address
+``bitrev11(k)``, and the last stage's butterfly ``b`` writes bins ``k`` and ``k + 1024`` with
+``k = bitrev11(2b)``.
+
+Twiddles
+~~~~~~~~
+
+``W(r) = (c(r), s(r))`` approximates ``16384 * exp(-j*2*pi*r/2048)`` for ``r = 0 .. 1023``. They come from a
+quarter-wave table ``T[i] = floor(16384 * cos(2*pi*i/2048) + 0.5)`` for ``i = 0 .. 512``:
+
+===============  ================  =================
+``r``            ``c(r)``          ``s(r)``
+===============  ================  =================
+0 .. 512         ``T[r]``          ``-T[512 - r]``
+513 .. 1023      ``-T[1024 - r]``  ``-T[r - 512]``
+===============  ================  =================
+
+Working set and banks
+~~~~~~~~~~~~~~~~~~~~~
+
+The 2,048 points are held in two 2-port 1024 by 32 macros. Point ``a`` lies in bank ``parity(a[10:0])`` at word
+``a[10:1]``, as ``{im, re}`` (``re`` in bits 15:0). The two points of every butterfly differ in one address bit,
+so they always lie in different banks, and each bank serves one read (port A) and one write (port B) a cycle.
+Within a stage no two butterflies touch one point, and the engine lets its pipeline drain (16 cycles) between
+stages, so a bank is never read and written at one address in the same cycle.
+
+Loading
+~~~~~~~
+
+The loader is merged with stage 1: in cycle ``b`` it reads window points ``b`` and ``b + 1024`` and feeds the
+butterfly directly, so a load and stage 1 take 1,024 cycles.
+
+Tap job
+~~~~~~~
+
+The tap job places tap ``k`` at point ``(k - d) mod 2048`` with ``d = SPIKE_INDEX`` of the symbol, and zero
+elsewhere. The nonzero points then form a circular run of ``L`` points around point 0, so in every stage whose
+span ``m`` is at least ``L`` each butterfly has one zero input and cannot grow. The tap job therefore halves only
+in stage 1 (for headroom against the twiddle rotation) and in the stages with ``m < L``. ``n_h``, the number of
+halving stages after stage 1, is 4, 5 and 6 for ``LANES`` = 1, 2 and 3. A centre spike of 16,384 then gives
+every bin a magnitude of ``16384 / 2**(1 + n_h)``, 512 at ``LANES = 2``, where halving in all 11 stages would
+leave 8.
+
+The snapshot word ``i`` of a half holds two taps (below), and the loader reads one word a cycle at most. Each
+stage-1 butterfly needs at most one tap, because ``L < 1024``.
+
+Channel inversion
+-----------------
+
+The inversion works on the tap job's result ``V(k)`` at the 382 sideband bins (``k`` in 356 .. 546 and
+1,502 .. 1,692). The estimate of the channel is ``1 / V(k)``, held as a 16-bit mantissa with an exponent common
+to the symbol, and clipped to the register limit ``CLIP``.
+
+Pass 1, over the 382 bins:
+
+.. code-block:: text
+
+   P(k) = V.re(k)**2 + V.im(k)**2                            unsigned, 32 bits
+   Pmax = max of P(k);  nb = bit length of Pmax (0 for Pmax = 0)
+   G = 12 + ((nb + 1) >>> 1)
+
+Pass 2, bin by bin:
+
+.. code-block:: text
+
+   if P(k) = 0:  M(k) = (CLIP, 0)
+   else:         M.re(k) = sign(V.re) * min(floor(abs(V.re) * 2**G / P(k)), CLIP)
+                 M.im(k) = -sign(V.im) * min(floor(abs(V.im) * 2**G / P(k)), CLIP)
+
+So ``M(k) = 2**G * conj(V(k)) / abs(V(k))**2``, truncated toward zero, with each component's magnitude clipped
+to ``CLIP`` (0 to 32,767). The strongest bins get mantissas between 4,096 and 8,192, and a bin up to 18 dB
+weaker still fits before the clip. ``G`` is kept for the window job of the symbol. Each pass takes at most 20
+cycles a bin, 15,280 cycles for both.
+
+Canceller and output
+--------------------
+
+The received bins ``R(k)`` are written into the spectrum memory during the last stage of the received window's
+transform, and the host bins ``S(k)`` stay in the working set after the host window's transform. For each
+sideband bin, in increasing bin number (356 .. 546, then 1,502 .. 1,692):
+
+.. code-block:: text
+
+   Q   = M(k) * S(k)                                         exact
+   sh  = max(0, G + n_h - CANCEL_SHIFT)
+   out = (sat16(R.re - rnd(Q.re, sh)), sat16(R.im - rnd(Q.im, sh)))
+
+and the bin leaves as ``bin_i = out.re``, ``bin_q = out.im``, ``bin_index = k``. The derivation of the gain is
+given under Sizes and margins. Bins leave through a two-entry buffer and an output register whose load enable
+is ``bin_ready`` directly, so a bin is taken exactly once in the cycle where ``bin_valid`` and ``bin_ready`` are
+both high.
+
+Spectrum memory
+~~~~~~~~~~~~~~~
+
+=================  ===================================================
+Words              Contents
+=================  ===================================================
+0 .. 190           ``R(k)`` for ``k`` = 356 .. 546, as ``{im, re}``
+191 .. 381         ``R(k)`` for ``k`` = 1,502 .. 1,692
+512 .. 893         ``M(k)`` in the same order
+=================  ===================================================
+
+In the last stage, 69 butterflies (``k`` = 478 .. 546) produce two sideband bins in one cycle. A one-entry
+holding register in front of the single-port macro spreads these writes, and the backlog never exceeds one.
+
+Snapshot memory
+~~~~~~~~~~~~~~~
+
+The 64 by 64 snapshot memory has two halves of 32 words. In the slot of a sample with ``symbol_start``, the
+taps as read in the filter pass are written into the half that the symbol owns: word ``k`` (0 to 15) holds lane
+0's tap ``k`` in bits 31:0 and lane 1's tap ``k`` in bits 63:32 (zero at ``LANES = 1``), each as ``{im, re}``.
+At ``LANES = 3``, lane 2's taps ``2i`` and ``2i+1`` go to word ``16 + i`` (bits 31:0 and 63:32), taken from the
+reads of the update pass, which return the same values. A symbol owns its half from its strobe until its tap
+job has read it. A strobe sample does not start its slot while neither half is free, and the held sample then
+keeps ``sample_ready`` low. A dropped symbol frees its half, and its tap job is skipped if it has not started. A
+write into the snapshot wins over a read by the tap job in the same cycle.
+
+Schedule and latency
+--------------------
+
+Latency is counted from the acceptance of a symbol's last sample to the acceptance of its last bin, with
+``bin_ready`` held high and samples arriving at the full rate.
+
+=======================================================================  ============
+Step after the last sample (full rate)                                   Cycles
+=======================================================================  ============
+last remodulated sample reaches the ring                                 64
+received window: load and stage 1, stages 2 to 11, pipeline drains       11,440
+host window: the same                                                    11,440
+cancel: 382 bins, two spectrum reads each, pipeline                      784
+ring writes that stall the loader (one in 32 cycles of the two loads)    64
+total                                                                    about 23,800
+=======================================================================  ============
+
+The budget is 27,000 cycles and the specification's limit 30,000. The tap job of the next symbol (1,024 for
+the load, 11,440 for the transform and at most 15,280 for the inversion) then ends about 52,000 cycles into that
+symbol's 69,120. The ring keeps 1,024 samples beyond a window, and the host window has been read about 12,500
+cycles (390 samples) after the symbol's end, so at the full rate no slot ever waits for the ring. When
+``bin_ready`` is held low long enough, the ring or the snapshot fills, ``sample_ready`` falls and the latency
+bound no longer applies.
+
+Registers
+---------
+
+The APB registers are in the ``pclk`` domain only for the transfer itself. The configuration registers live in
+the ``clk`` domain and are reset by ``rst_n``. Written values are pending until the next accepted sample with
+``symbol_start``, which latches all of them at once into the active set of that symbol. Every unit, the tap
+job, the inversion and the canceller included, uses the set latched for its symbol. Addresses are byte
+addresses on ``apb_addr[7:0]``.
+
+=======  ==========  ======  ========  ==================================================================
+Address  Name        Access  Reset     Fields
+=======  ==========  ======  ========  ==================================================================
+0x00     CONTROL     RW      1         bit 0 ENABLE
+0x04     ADAPT       RW      0x0006    bits 3:0 STEP, bits 11:8 LEAK
+0x08     SPIKE       RW      see note  bits 15:0 SPIKE_VALUE (signed), bits 21:16 SPIKE_INDEX
+0x0C     MODULUS     RW      see note  bits 23:0 MODULUS
+0x10     AMPLITUDE   RW      see note  bits 14:0 AMPLITUDE
+0x14     CLIP        RW      see note  bits 14:0 CLIP
+0x18     CANCEL      RW      13        bits 4:0 CANCEL_SHIFT
+0x20     METRIC      RO      0         bits 31:0 convergence metric
+0x24     SYMBOLS     RO      0         bits 15:0 symbols whose last bin has left, wrapping
+0x28     DROPPED     RO      0         bits 15:0 dropped symbols, wrapping
+0x2C     ID          RO      const     bits 7:0 LANES, bits 31:8 0x484943
+=======  ==========  ======  ========  ==================================================================
+
+Reserved bits read as zero and ignore writes. Registers read back their pending value. An access to any other
+address, an access with ``apb_addr[1:0]`` not zero, a write to a read-only register, a write of SPIKE with
+``SPIKE_VALUE = 0`` or ``SPIKE_INDEX >= L``, and any access while the core is in reset end with ``apb_slverr``
+and have no effect. The reset values of SPIKE, MODULUS, AMPLITUDE and CLIP are set from the model's suppression
+run (see Sizes and margins); SPIKE_INDEX resets to ``L / 2``.
+
+With ``ENABLE = 0`` in the active set, accepted samples are dropped without being equalized, no symbol opens,
+and a strobe that latches ``ENABLE = 0`` drops the open symbol. Work already queued (a pending window job, its
+bins) finishes.
+
+Clocks, resets and modes
+------------------------
+
+=======  ======  ==========================  ===============================================
+Clock    Port    Period                      Domain
+=======  ======  ==========================  ===============================================
+clk      clk     10 ns                       everything but the APB slave
+pclk     pclk    20 ns, asynchronous to clk  APB slave and its half of the handshake
+=======  ======  ==========================  ===============================================
+
+In mode ``shift`` both clocks run at 40 ns and shift the scan chains. Modes are ``func`` (``scan_en = 0``,
+``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``).
+
+APB transfers cross into the ``clk`` domain by a four-phase request and acknowledge handshake with two-flop
+synchronizers. The ``pclk`` side holds address, write data and direction stable while its request is high. The
+``clk`` side of the handshake is cleared synchronously by a two-flop synchronized copy of ``presetn``, never
+asynchronously, so a ``presetn`` edge cannot tear a configuration load. Its held read data is not reset.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through two-flop synchronizers (``rst_n`` in
+the ``clk`` domain, ``presetn`` in the ``pclk`` domain). Each must be held low for at least 80 ns, four ``pclk``
+cycles, which covers the two-flop release of both domains and the four-phase handshake. In ``test_mode`` the
+synchronized resets are bypassed by the pins.
+
+=========================  ==================================================================================
+Event                      Effect
+=========================  ==================================================================================
+``rst_n`` low              Equalizer, symbols, ring and transform state, output buffer and configuration reset.
+                           ``sample_ready`` and ``bin_valid`` are low. APB accesses end with ``apb_slverr``.
+``rst_n`` released         Two ``clk`` edges later the core runs with the reset configuration.
+``presetn`` low            ``apb_ready``, ``apb_slverr`` and ``apb_rdata`` are low, the transfer in flight is
+                           abandoned. A write whose request had already reached the ``clk`` side may still
+                           take effect. The core keeps running.
+``presetn`` released       The APB slave accepts a transfer two ``pclk`` edges later.
+=========================  ==================================================================================
+
+A read takes its data in the ``clk`` cycle in which the request arrives and is acknowledged with an error if a
+two-flop synchronized copy of ``rst_n`` was low at that edge or at either of the next two edges. A write is
+treated alike: if the core was or went into reset around it, the access ends with ``apb_slverr`` and its value
+is lost.
+
+Clock gating sits near the root: one ``sg13g2_slgcp_1`` each for the equalizer lanes with the error unit and
+remodulator, the transform engine, the inversion, the canceller and the configuration registers, with per-unit
+gates below them. A gate's enable is registered and its SCE input is driven by ``scan_en``. When idle
+(configured, enabled, no samples) only the input stage, the sequencers and the ``pclk`` side are clocked.
+
+Ports
+-----
+
+========  ============================================================================================
+Edge      Ports
+========  ============================================================================================
+west      ``sample_valid``, ``sample_ready``, ``sample_i[11:0]``, ``sample_q[11:0]``, ``symbol_start``
+east      ``bin_valid``, ``bin_ready``, ``bin_i[15:0]``, ``bin_q[15:0]``, ``bin_index[10:0]``
+north     ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[7:0]``, ``apb_wdata[31:0]``,
+          ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
+south     ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+          ``scan_out[7:0]``
+========  ============================================================================================
+
+Every output is driven by a flop. Every input goes into a flop through at most its load-enable logic, with one
+exception: ``bin_ready`` drives the load enable of the bin output register directly, because a registered
+ready would duplicate or lose a bin when it drops. ``scan_out`` is tied low in the RTL and rewired by scan
+insertion. Chain 0 holds the ``pclk`` flops and chains 1 to 7 the ``clk`` flops.
+
+Sizes and margins
+-----------------
+
+Canceller gain. A tap of 16,384 is a gain of one, so the equalizer's response is ``W = sum of w[k] *
+exp(-j*2*pi*f*k/2048) / 2**14``, and the tap job returns ``V = W * 2**(13 - n_h)`` after placing tap ``k`` at
+``k - d``. The host in the received bins is ``16 * (1/V) * 2**(13 - n_h) * S / g`` where ``g`` is the ratio of
+the remodulated host to the equalizer output, ``1.6468 * AMPLITUDE / sqrt(MODULUS)`` once the modulus has
+converged. With ``M = 2**G / V`` this is ``M * S * 2**(17 - n_h - G) / g``, so for ``g = 2**a`` the shift is
+``G + n_h - (17 - a)``, and ``CANCEL_SHIFT = 17 - a``. The reset values set ``a = 4``.
