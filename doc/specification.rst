@@ -236,7 +236,7 @@ elsewhere. The nonzero points then form a circular run of ``L`` points around po
 span ``m`` is at least ``L`` each butterfly has one zero input and cannot grow. The tap job therefore halves only
 in stage 1 (for headroom against the twiddle rotation) and in the stages with ``m < L``. ``n_h``, the number of
 halving stages after stage 1, is 4, 5 and 6 for ``LANES`` = 1, 2 and 3. A centre spike of 16,384 then gives
-every bin a magnitude of ``16384 / 2**(1 + n_h)``, 512 at ``LANES = 2``, where halving in all 11 stages would
+every bin a magnitude of ``16384 / 2**(1 + n_h)``, 256 at ``LANES = 2``, where halving in all 11 stages would
 leave 8.
 
 The snapshot word ``i`` of a half holds two taps (below), and the loader reads one word a cycle at most. Each
@@ -284,9 +284,9 @@ sideband bin, in increasing bin number (356 .. 546, then 1,502 .. 1,692):
    out = (sat16(R.re - rnd(Q.re, sh)), sat16(R.im - rnd(Q.im, sh)))
 
 and the bin leaves as ``bin_i = out.re``, ``bin_q = out.im``, ``bin_index = k``. The derivation of the gain is
-given under Sizes and margins. Bins leave through a two-entry buffer and an output register whose load enable
-is ``bin_ready`` directly, so a bin is taken exactly once in the cycle where ``bin_valid`` and ``bin_ready`` are
-both high.
+given under Sizes and margins. Bins leave through a two-entry buffer and an output register that loads when
+``bin_ready`` is high or the register is empty. ``bin_ready`` enters that load enable directly, with no register
+of its own, so a bin is taken exactly once, in the cycle where ``bin_valid`` and ``bin_ready`` are both high.
 
 Spectrum memory
 ~~~~~~~~~~~~~~~
@@ -312,7 +312,9 @@ At ``LANES = 3``, lane 2's taps ``2i`` and ``2i+1`` go to word ``16 + i`` (bits 
 reads of the update pass, which return the same values. A symbol owns its half from its strobe until its tap
 job has read it. A strobe sample does not start its slot while neither half is free, and the held sample then
 keeps ``sample_ready`` low. A dropped symbol frees its half, and its tap job is skipped if it has not started. A
-write into the snapshot wins over a read by the tap job in the same cycle.
+write into the snapshot wins over a read by the tap job in the same cycle, and the read is repeated in the
+next cycle. A tap job that has already started when its symbol is dropped runs to its end, and the next
+symbol's tap job replaces its estimate.
 
 Schedule and latency
 --------------------
@@ -436,6 +438,26 @@ Every output is driven by a flop. Every input goes into a flop through at most i
 exception: ``bin_ready`` drives the load enable of the bin output register directly, because a registered
 ready would duplicate or lose a bin when it drops. ``scan_out`` is tied low in the RTL and rewired by scan
 insertion. Chain 0 holds the ``pclk`` flops and chains 1 to 7 the ``clk`` flops.
+
+The part of each period that lies outside the block is
+
+==================================  ======  ===============  ================
+Ports                               Clock   Input delay      Output delay
+==================================  ======  ===============  ================
+``sample_*``, ``symbol_start``      clk     4.0 ns           4.0 ns
+``bin_*``                           clk     4.5 ns           4.5 ns
+``apb_*``                           pclk    10 ns            10 ns
+==================================  ======  ===============  ================
+
+counted from the mean clock arrival at the block's registers, with a minimum of zero. ``bin_ready`` therefore
+has 10 - 4.5 - 0.30 = 5.2 ns inside the block to reach the output register's load enable.
+
+The input stage holds one sample, and ``sample_ready`` (a flop) is high while that register is free to take a
+sample in the cycle, and low during a core reset. A held sample waits while ``ring_hold`` is set, or while it
+carries ``symbol_start`` and neither snapshot half is free. A sample with ``symbol_start`` latches the
+configuration when it is accepted, and the update pass inside its slot (for the previous sample) already uses
+the new STEP and LEAK. Samples dropped while ``ENABLE = 0`` are not written to the ring and are not counted in
+the ring's sample index.
 
 Sizes and margins
 -----------------

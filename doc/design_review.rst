@@ -1,0 +1,142 @@
+Design review
+=============
+
+Before design work the plan was reviewed by three reviewers who had no part in it and were given only the
+statement of work and the plan. Each looked for one kind of failure (ordinary operation, limits and errors, and
+budgets) and reported only faults shown with a worked case. Every finding was checked and the plan was
+changed. A second reading of the plan found C1 to C4, which the specification now settles.
+
+A status of open means that the test or run in the row does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 27 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - ``bin_ready`` registered at its pin. The demodulator drops it for one cycle, the block sees the drop a
+       cycle late and a bin is taken twice, so the symbol has 383 bins and every later index is one off.
+     - high
+     - ``bin_ready`` drives the load enable of the bin output register without a register (5.2 ns inside the
+       block). Outputs come from flops, inputs reach a flop through at most their enable logic.
+     - bench backpressure (random ``bin_ready`` with single-cycle drops, 382 bins a symbol in order), port
+       timing at sign-off
+     - open
+   * - R2
+     - In the last stage butterfly ``b`` writes bins ``k`` and ``k + 1024``. For ``k`` = 478 to 546 both are
+       sideband bins, so 69 cycles need two writes to the single-port spectrum memory.
+     - medium
+     - One-entry holding register in front of the spectrum memory. Its backlog stays at one or less.
+     - bench workload, one-access assertion in the spectrum wrapper
+     - open
+   * - R3
+     - A configuration write lands in any ``clk`` cycle. A new STEP in slot cycle 21 updates taps 0 to 4 with
+       the old step and 5 to 15 with the new one, which no model reproduces. A CLIP raised between the two
+       inversion passes wraps a mantissa (16 x 20,000 = 320,000), and the bin gets the host added.
+     - high
+     - Configuration in the ``clk`` domain, latched at the next accepted strobe sample. Every unit, tap job and
+       inversion included, uses the set of its symbol.
+     - bench config (writes between and inside symbols), ``model/test_model.py`` (CLIP at both ends)
+     - open
+   * - R4
+     - Banks by address bit 0. Stage 1 writes points ``p`` and ``p + 1024`` to one bank and stage 2 reads 0 and
+       512 from one bank, so a butterfly takes two cycles, 21,700 cycles a transform and 43,400 for the two
+       windows against the limit of 30,000.
+     - medium
+     - Bank is the parity of address bits 10 to 0, word is bits 10 to 1.
+     - bench workload (latency figure), bank assertion in the engine
+     - open
+   * - R5
+     - One snapshot. With ``bin_ready`` low from 23,000 to 69,200 cycles after symbol ``n``, the tap job of
+       ``n + 1`` waits and the strobe of ``n + 2`` overwrites its taps, so ``n + 1`` is cancelled with the wrong
+       estimate. An early strobe near sample 744 writes the snapshot while the engine reads it.
+     - high
+     - Two snapshot halves, each owned by a symbol until its tap job has read it. A strobe sample waits while
+       neither is free. A dropped symbol frees its half. A snapshot write wins over the tap job's read.
+     - bench backpressure (long stalls across symbols), bench strobes (early strobe during a tap job)
+     - open
+   * - R6
+     - Reset clears the taps. Then ``y = 0`` and ``e = 0``, the update and the leak are zero and the taps stay
+       zero. The host window transforms to zero, nothing is cancelled and the inversion divides by zero in all
+       382 bins.
+     - high
+     - Taps restart from a centre spike (SPIKE, nonzero by default). The remodulator gives ``(A, 0)`` for a zero
+       input and the inversion gives CLIP for a zero bin.
+     - bench core_reset, ``model/suppression.py`` (suppression after a restart), ``model/test_model.py`` (zero
+       inputs)
+     - open
+   * - R7
+     - ``rst_n`` falls 0.2 ns before the ``pclk`` edge that captures read data. The read register clears with
+       bit skew during capture and the reset reaches ``pclk`` 20 to 40 ns later, so the read ends OKAY with a
+       torn value. A write just before the reset ends with an error yet stays.
+     - medium
+     - The ``clk`` half of the handshake is not reset by ``rst_n`` and answers with an error while the core is
+       in reset (refined by C3).
+     - bench reset_in_transfer (``rst_n`` in each cycle of a read and a write)
+     - open
+   * - R8
+     - The unit estimates add up to 35,600 cells at ``LANES = 2``, 15% over 31,000, so ``LANES = 1`` (26,600)
+       is nearest. That outline is about 2,365 um wide, and the south macro row as first drawn needed 2,315 um
+       plus margins.
+     - high
+     - Estimates restated, south pin window 60 um and row 2,255 um, rows checked against the smallest outline.
+       ring2 moves inside if less than 40 um is spare.
+     - ``runs/lane_synthesis.rst`` (cells by unit), floorplan check in CI on the placed design
+     - open
+   * - R9
+     - Macro inputs need up to 1.06 ns of hold at slow (A_DIN) against 0.33 ns from a flop, -0.78 ns on 414
+       pins and about 830 delay cells in no budget. The read path used 7.55 ns and a 0.15 ns setup.
+     - medium
+     - Macro clock pins up to 0.3 ns early within the skew limit, one delay cell for each DIN and ADDR pin
+       budgeted at the pin rows, read path corrected to 1.26 ns of margin.
+     - hold at sign-off (slow and fast, both modes), clock-tree report of macro offset and skew
+     - open
+   * - R10
+     - Tap loop with scan flops: 8.56 ns of logic. Read mux, add and saturation (7.5 ns), the leak shifter
+       (0.84 ns) and a write mux (0.21 ns) leave 0.01 ns for wire.
+     - medium
+     - Leak as a registered one-hot select, a clock gate for each tap in place of the write mux, one lane
+       synthesized at the slow corner first.
+     - ``runs/lane_synthesis.rst``, setup at sign-off (slow)
+     - open
+   * - C1
+     - The tap job halves in all 11 stages. A spike of 32,767 gives 16 in every bin, so the equalizer response
+       keeps about four significant bits. The echo taps of a two-path channel fall below one bit and the
+       estimate is flat, so the echo of the host is not cancelled.
+     - high
+     - Only stage 1 and the stages with span below ``L`` halve. A spike of 16,384 then gives 256 in every bin at
+       ``LANES = 2`` where it gave 8.
+     - ``model/test_model.py`` (spike response), ``model/suppression.py`` (two-path channel)
+     - open
+   * - C2
+     - The host window lags the received window by the spike delay ``d`` (16 at ``LANES = 2``). With both
+       windows at positions 112 to 2,159, ``1/W`` advances the host circularly, so its last 16 samples are
+       subtracted at the start of the window.
+     - high
+     - The received window is taken ``d`` samples earlier, inside the cyclic prefix, and tap ``k`` is placed at
+       point ``(k - d) mod 2048``.
+     - ``model/suppression.py``, bench workload
+     - open
+   * - C3
+     - ``presetn`` falls at the ``clk`` edge where a configuration register loads, and its asynchronous clear
+       of the request synchronizer leaves the register partly written. ``rst_n`` falls while a configuration
+       register is copied into the read data and the read ends OKAY with a mixed value.
+     - medium
+     - The ``clk`` half of the handshake is cleared synchronously from a two-flop copy of ``presetn`` and its
+       held data is not reset. A read or write ends with an error if a synchronized copy of ``rst_n`` is low at
+       its ``clk`` edge or either of the next two.
+     - bench apb_reset, both_resets and reset_in_transfer, clock-domain crossing check at sign-off
+     - open
+   * - C4
+     - Two readings of which snapshot a symbol uses. In one, symbol ``n`` is cancelled with the estimate from
+       symbol ``n - 1``'s taps and symbol 0 has none. A model and RTL that read it differently match on no bin.
+     - medium
+     - Symbol ``n``'s tap job runs after symbol ``n - 1``'s window job and before its own, and its window job
+       uses only that estimate.
+     - bench workload (symbol 0 included), ``model/test_model.py``
+     - open
