@@ -4,7 +4,8 @@ Design review
 Before design work the plan was reviewed by three reviewers who had no part in it and were given only the
 statement of work and the plan. Each looked for one kind of failure (ordinary operation, limits and errors, and
 budgets) and reported only faults shown with a worked case. Every finding was checked and the plan was
-changed. A second reading of the plan found C1 to C4, which the specification now settles.
+changed. A second reading of the plan found C1 to C4, and the model's first suppression run found C5. The
+specification now settles all five.
 
 A status of open means that the test or run in the row does not exist yet.
 
@@ -139,4 +140,15 @@ A status of open means that the test or run in the row does not exist yet.
      - Symbol ``n``'s tap job runs after symbol ``n - 1``'s window job and before its own, and its window job
        uses only that estimate.
      - bench workload (symbol 0 included), ``model/test_model.py``
+     - open
+   * - C5
+     - The first model run of the synthetic hybrid signal showed the canceller adding about 20 dB of power to
+       the sideband bins at every ``LANES``. The constant-modulus error also sees the digital sidebands, so
+       the equalizer learns a notch over them, ``abs(V)`` falls from about 480 to below 2 in some sideband bins
+       within ten symbols, and the clipped inverse scales the host bins far above the received host.
+     - high
+     - A fixed lowpass prefilter in front of the equalizer keeps only the host band, so the error never sees
+       the sidebands. The ring keeps the raw samples, and the received window moves ``(T-1)/2`` samples
+       earlier to match the prefilter's delay.
+     - ``model/suppression.py``, bench workload
      - open
