@@ -31,7 +31,8 @@ of equalizer lanes (1 to 3) and ``L = 16 * LANES`` the number of equalizer taps.
 Data flow
 ---------
 
-Each accepted sample opens a 32-cycle slot in which it runs through the equalizer lanes. The equalizer output
+Each accepted sample first passes a fixed lowpass prefilter that keeps only the host band, and then opens a
+32-cycle slot in which the filtered sample runs through the equalizer lanes. The equalizer output
 goes to the error unit, which finishes the constant-modulus error for the next slot's tap update, and to the
 host remodulator, which turns it into a constant-envelope host sample. The received sample and its remodulated
 host are written together into one word of the sample ring, about two slots after the sample was accepted.
@@ -48,14 +49,33 @@ last bin into the output buffer, and normally runs while symbol n is still being
 starts once its last sample is in the ring and its tap job has finished, and it uses only the estimate that its
 own tap job made.
 
+Prefilter
+---------
+
+The constant-modulus error must see only the host. If it also sees the digital sidebands, the equalizer learns
+to notch them, its response over the sideband bins falls towards zero, and the inverted estimate there is
+useless (see Model results). A fixed lowpass filter in front of the equalizer keeps the host band and removes
+the sidebands:
+
+.. code-block:: text
+
+   xf(n) = sat12(rnd(sum over i = 0 .. T-1 of c[i] * x(n-i), 14))        per component
+
+``c`` holds ``T`` symmetric integer coefficients (``c[i] = c[T-1-i]``) that add up to 16,384, given in
+Prefilter coefficients, and ``sat12`` clips to -2,048 .. 2,047. The prefilter takes at most 32 cycles for a
+sample, and the equalizer slot of sample ``n`` starts once ``xf(n)`` is ready. Samples before the first sample
+after a reset count as zero. The equalizer, the error unit and the remodulator work on ``xf``, while the ring
+keeps the raw received sample ``x``. The prefilter delays the host by ``(T-1)/2`` samples.
+
 Equalizer
 ---------
 
 Filter
 ~~~~~~
 
-The equalizer holds taps ``w[0] .. w[L-1]`` (complex, 16 bits each component) and a delay line of the received
-samples ``x(n)`` (12 bits each component). Lane ``l`` holds taps ``16*l .. 16*l+15`` and the delay-line entries
+The equalizer holds taps ``w[0] .. w[L-1]`` (complex, 16 bits each component) and a delay line of the filtered
+samples. In this section and the next, ``x(n)`` stands for the prefilter output ``xf(n)`` (12 bits each
+component). Lane ``l`` holds taps ``16*l .. 16*l+15`` and the delay-line entries
 that they need. The output for sample ``n`` is
 
 .. code-block:: text
@@ -166,19 +186,20 @@ The configuration set is latched by every accepted sample with ``symbol_start`` 
 bins, the DROPPED counter counts it, and the strobe opens a new symbol. Samples after position 2,159 with no new
 strobe are equalized and written to the ring but belong to no symbol.
 
-With ``d = SPIKE_INDEX`` of the symbol, the windows of a symbol are
+With ``d = SPIKE_INDEX`` of the symbol and ``D = d + (T-1)/2``, the windows of a symbol are
 
 =================  ==========================================
 Window             Positions
 =================  ==========================================
 host window        112 .. 2,159 (host part of the ring words)
-received window    112-d .. 2,159-d (received part)
+received window    112-D .. 2,159-D (received part)
 =================  ==========================================
 
-The equalizer delays the host by the spike position ``d``, so the host in the host window is that of received
-positions ``112-d .. 2,159-d``. Taking the received window ``d`` samples earlier, inside the 112-sample cyclic
-prefix, lines the two windows up. The received bins then carry a fixed phase ramp of ``exp(-j*2*pi*k*d/2048)``
-on bin ``k`` against the nominal window 112 .. 2,159, which the demodulator takes out as a timing offset.
+The prefilter delays the host by ``(T-1)/2`` samples and the equalizer by the spike position ``d``, so the host
+in the host window is that of received positions ``112-D .. 2,159-D``. Taking the received window ``D`` samples
+earlier, inside the 112-sample cyclic prefix, lines the two windows up. ``D`` is at most 47 + 31 = 78. The
+received bins then carry a fixed phase ramp of ``exp(-j*2*pi*k*D/2048)`` on bin ``k`` against the nominal window
+112 .. 2,159, which the demodulator takes out as a timing offset.
 
 A received sample enters the transform as ``16 * x`` (the 12-bit sample placed in the top of 16 bits). A host
 sample enters as ``s``.
@@ -325,12 +346,12 @@ Latency is counted from the acceptance of a symbol's last sample to the acceptan
 =======================================================================  ============
 Step after the last sample (full rate)                                   Cycles
 =======================================================================  ============
-last remodulated sample reaches the ring                                 64
+prefilter, then the last remodulated sample reaches the ring            96
 received window: load and stage 1, stages 2 to 11, pipeline drains       11,440
 host window: the same                                                    11,440
 cancel: 382 bins, two spectrum reads each, pipeline                      784
 ring writes that stall the loader (one in 32 cycles of the two loads)    64
-total                                                                    about 23,800
+total                                                                    about 23,850
 =======================================================================  ============
 
 The budget is 27,000 cycles and the specification's limit 30,000. The tap job of the next symbol (1,024 for
@@ -354,10 +375,10 @@ Address  Name        Access  Reset     Fields
 =======  ==========  ======  ========  ==================================================================
 0x00     CONTROL     RW      1         bit 0 ENABLE
 0x04     ADAPT       RW      0x0006    bits 3:0 STEP, bits 11:8 LEAK
-0x08     SPIKE       RW      see note  bits 15:0 SPIKE_VALUE (signed), bits 21:16 SPIKE_INDEX
-0x0C     MODULUS     RW      see note  bits 23:0 MODULUS
-0x10     AMPLITUDE   RW      see note  bits 14:0 AMPLITUDE
-0x14     CLIP        RW      see note  bits 14:0 CLIP
+0x08     SPIKE       RW      0x107800  bits 15:0 SPIKE_VALUE (signed), bits 21:16 SPIKE_INDEX
+0x0C     MODULUS     RW      0x384000  bits 23:0 MODULUS
+0x10     AMPLITUDE   RW      0x48DF    bits 14:0 AMPLITUDE
+0x14     CLIP        RW      0x4000    bits 14:0 CLIP
 0x18     CANCEL      RW      13        bits 4:0 CANCEL_SHIFT
 0x20     METRIC      RO      0         bits 31:0 convergence metric
 0x24     SYMBOLS     RO      0         bits 15:0 symbols whose last bin has left, wrapping
@@ -368,8 +389,7 @@ Address  Name        Access  Reset     Fields
 Reserved bits read as zero and ignore writes. Registers read back their pending value. An access to any other
 address, an access with ``apb_addr[1:0]`` not zero, a write to a read-only register, a write of SPIKE with
 ``SPIKE_VALUE = 0`` or ``SPIKE_INDEX >= L``, and any access while the core is in reset end with ``apb_slverr``
-and have no effect. The reset values of SPIKE, MODULUS, AMPLITUDE and CLIP are set from the model's suppression
-run (see Sizes and margins); SPIKE_INDEX resets to ``L / 2``.
+and have no effect. SPIKE_INDEX resets to ``L / 2`` (the table shows ``LANES = 2``) and SPIKE_VALUE to 30,720.
 
 With ``ENABLE = 0`` in the active set, accepted samples are dropped without being equalized, no symbol opens,
 and a strobe that latches ``ENABLE = 0`` drops the open symbol. Work already queued (a pending window job, its
@@ -468,3 +488,34 @@ exp(-j*2*pi*f*k/2048) / 2**14``, and the tap job returns ``V = W * 2**(13 - n_h)
 the remodulated host to the equalizer output, ``1.6468 * AMPLITUDE / sqrt(MODULUS)`` once the modulus has
 converged. With ``M = 2**G / V`` this is ``M * S * 2**(17 - n_h - G) / g``, so for ``g = 2**a`` the shift is
 ``G + n_h - (17 - a)``, and ``CANCEL_SHIFT = 17 - a``. The reset values set ``a = 4``.
+
+Model results
+-------------
+
+The reset values assume a host at about half of the input's full scale (amplitude 1,024). MODULUS is 1,920
+squared (3,686,400), so the equalized host settles at a magnitude of 1,920, and SPIKE_VALUE 30,720 (a gain of
+1.875) starts the equalizer at that level. AMPLITUDE 18,655 makes the remodulated host 16 times the equalizer
+output, which is ``a = 4`` and matches ``CANCEL_SHIFT = 13``. CLIP 16,384 is twice the largest mantissa of the
+strongest bin, so every bin within 6 dB of the strongest is inverted without clipping.
+
+The suppression run uses a synthetic hybrid signal with a fixed seed. The FM host carries two tones, the pilot
+and a tone on the stereo subcarrier (peak deviation 72.5 kHz). QPSK OFDM on the 382 sideband bins lies 20 dB
+below the host, both pass a second path of 0.12 at a delay of three samples, and noise 45 dB below the host is
+added before quantization to 12 bits. The host power in the sideband bins is measured against the received
+bins of the same digital signal and noise without the host, over ten symbols after 20 symbols of convergence.
+A core reset cuts symbol 30, and the last two columns cover symbols 50 to 59. Powers are in dB against the
+digital sidebands.
+
+=====  ======  ========  ===========  ====================  =======================
+LANES  Host    Residual  Suppression  Residual after reset  Suppression after reset
+=====  ======  ========  ===========  ====================  =======================
+1      -19.1   1.0       -20.1        2.6                   -21.9
+2      -19.3   5.1       -24.4        3.8                   -24.7
+3      -19.2   6.1       -25.3        4.6                   -25.9
+=====  ======  ========  ===========  ====================  =======================
+
+The figures come from ``python3 model/suppression.py`` (60 symbols, about 20 s). All of them are negative. On
+this signal the canceller puts about 20 dB more power into the sideband bins than the host did, before the reset
+and after it alike. The constant-modulus error also sees the digital sidebands, so the equalizer learns a notch over
+the sideband bins. At ``LANES = 2`` the tap job's ``abs(V)`` falls from 480 to below 2 in some bins within ten
+symbols, and the clipped inverse then scales the host bins far above the host in the received bins.

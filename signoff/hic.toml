@@ -1,0 +1,79 @@
+# Sign-off of the flat hic block
+include = "signoff/hic.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/hic/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/hic/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/hic/base/6_final.gds"
+
+# kit SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hic_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hic_shift.sdc"]
+
+# APB handshake, pclk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request"]
+reason = "four-phase request level of the APB handshake, taken by a two-flop synchronizer in the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_write", "*request_address", "*request_wdata"]
+reason = "held by the APB slave from the rise of the request until it has seen the acknowledge, and used on clk only in the cycles that follow the synchronized request"
+
+# APB handshake, clk to pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*acknowledge"]
+reason = "four-phase acknowledge level of the APB handshake, taken by a two-flop synchronizer in the APB slave"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*response_rdata", "*response_error"]
+reason = "held by the register file while the acknowledge is high, and loaded on pclk only when the synchronized acknowledge has risen"
+
+# The register file's copy of the core reset is taken from the clk reset synchronizer, so it stays in its own
+# domain and needs no entry.
+
+# presetn into clk, ahead of the reset entries that would otherwise take it
+[[crossing]]
+scheme = "synchroniser"
+from = ["presetn"]
+reason = "two-flop copy of presetn in clk that clears the register file's half of the handshake synchronously"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously and released through its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "APB reset, asserted asynchronously and released through its two-flop synchronizer on pclk"
+
+# scan chains and their ports are added at layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the flow after floorplanning; functional mode holds scan_en and test_mode low"
