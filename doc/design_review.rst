@@ -130,7 +130,7 @@ A status of open means that the test or run in the row does not exist yet.
      - medium
      - The ``clk`` half of the handshake is cleared synchronously from a two-flop copy of ``presetn`` and its
        held data is not reset. A read or write ends with an error if a synchronized copy of ``rst_n`` is low at
-       its ``clk`` edge or either of the next two.
+       its ``clk`` edge or any of the next three.
      - bench apb_reset, both_resets and reset_in_transfer, clock-domain crossing check at sign-off
      - open
    * - C4

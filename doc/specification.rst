@@ -62,8 +62,9 @@ the sidebands:
    xf(n) = sat12(rnd(sum over i = 0 .. T-1 of c[i] * x(n-i), 14))        per component
 
 ``c`` holds ``T`` symmetric integer coefficients (``c[i] = c[T-1-i]``) that add up to 16,384, given in
-Prefilter coefficients, and ``sat12`` clips to -2,048 .. 2,047. The prefilter takes at most 32 cycles for a
-sample, and the equalizer slot of sample ``n`` starts once ``xf(n)`` is ready. Samples before the first sample
+Prefilter coefficients, and ``sat12`` clips to -2,048 .. 2,047. The prefilter accepts a sample every 32
+cycles and delivers ``xf(n)`` a fixed number of cycles later (at most 40), and the equalizer slot of sample
+``n`` starts once ``xf(n)`` is ready. Samples before the first sample
 after a reset count as zero. The equalizer, the error unit and the remodulator work on ``xf``, while the ring
 keeps the raw received sample ``x``. The prefilter delays the host by ``(T-1)/2`` samples.
 
@@ -431,7 +432,8 @@ Event                      Effect
 =========================  ==================================================================================
 
 A read takes its data in the ``clk`` cycle in which the request arrives and is acknowledged with an error if a
-two-flop synchronized copy of ``rst_n`` was low at that edge or at either of the next two edges. A write is
+two-flop synchronized copy of ``rst_n`` was low at that edge or at any of the next three edges (the third
+covers a synchronizer flop that stays metastable for a cycle). A write is
 treated alike: if the core was or went into reset around it, the access ends with ``apb_slverr`` and its value
 is lost.
 

@@ -1,7 +1,8 @@
 // Register file and the core clock half of the APB handshake. A request is taken one cycle after it leaves
 // its synchronizer, its read data is captured and its write done at the next edge (the access edge), and the
-// acknowledge rises two edges later. The synchronized core reset is watched at those three edges, and an
-// access that meets it ends with an error. The handshake is cleared synchronously from its own copy of presetn.
+// acknowledge rises three edges later. The synchronized core reset is watched at those four edges, and an
+// access that meets it ends with an error. The fourth edge covers a reset that falls just before the access
+// edge and leaves the synchronizer's first flop metastable for a cycle. The handshake is cleared synchronously from its own copy of presetn.
 module hic_regs #(
   parameter int LANES = 2
 ) (
@@ -120,22 +121,25 @@ module hic_regs #(
   logic access;
   logic checking_first;
   logic checking_second;
+  logic checking_third;
   logic config_clock_enable;
 
-  assign taking = request_seen && !access && !checking_first && !checking_second && !acknowledge;
+  assign taking = request_seen && !access && !checking_first && !checking_second && !checking_third && !acknowledge;
 
   always_ff @(posedge clk) begin
     if (!apb_running) begin
       access <= 1'b0;
       checking_first <= 1'b0;
       checking_second <= 1'b0;
+      checking_third <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       access <= taking;
       checking_first <= access;
       checking_second <= checking_first;
+      checking_third <= checking_second;
 
-      if (checking_second) begin
+      if (checking_third) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
@@ -205,7 +209,7 @@ module hic_regs #(
   always_ff @(posedge clk) begin
     if (access) begin
       response_error <= field_error || !core_running;
-    end else if (checking_first || checking_second) begin
+    end else if (checking_first || checking_second || checking_third) begin
       response_error <= response_error || !core_running;
     end
   end
