@@ -70,8 +70,8 @@ Signal                 Dir.   Width   Meaning
 =====================  =====  ======  ==========================================================================
 job_start              in     1       pulse: start a transform; the engine is idle
 job_tap                in     1       with ``job_start``: tap job halving rule (else every stage halves)
-job_busy               out    1       high from ``job_start`` until the last write of stage 11
-job_done               out    1       pulse with the last write of stage 11
+job_busy               out    1       high from the cycle after ``job_start`` through the ``job_done`` cycle
+job_done               out    1       pulse in the last cycle of stage 11's drain (11,440 cycles after start)
 load_valid             in     1       stage-1 input pair ``b`` (pairs come in order 0 .. 1,023, with gaps)
 load_a                 in     32      point ``b`` as ``{im, re}``, already scaled
 load_b                 in     32      point ``b + 1024``
@@ -83,8 +83,11 @@ bin_number_b           out    11
 bin_value_b            out    32
 point_read             in     1       read one bin of the finished transform while the engine is idle
 point_bin              in     11      bin number ``k`` (the engine reads address ``bitrev11(k)``)
-point_data             out    32      the point, exactly two cycles after ``point_read``
+point_data             out    32      the point, exactly three cycles after ``point_read``
 =====================  =====  ======  ==========================================================================
 
-The engine accepts a load pair in every cycle in which ``load_valid`` is high, without backpressure. Bin numbers
-on every port are natural, and the engine applies the bit reversal and the bank mapping itself.
+The engine accepts a load pair in every cycle in which ``load_valid`` is high, without backpressure, from the
+cycle after ``job_start`` on (its clock gate opens one cycle late). ``job_start`` is taken only while
+``job_busy`` is low, and ``point_read`` only while the engine is idle and not in a ``job_start`` cycle.
+Assertions in the engine flag both rules. Bin numbers on every port are natural, and the engine applies the bit
+reversal and the bank mapping itself.
