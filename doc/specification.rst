@@ -65,8 +65,38 @@ the sidebands:
 Prefilter coefficients, and ``sat12`` clips to -2,048 .. 2,047. The prefilter accepts a sample every 32
 cycles and delivers ``xf(n)`` a fixed number of cycles later (at most 40), and the equalizer slot of sample
 ``n`` starts once ``xf(n)`` is ready. Samples before the first sample
-after a reset count as zero. The equalizer, the error unit and the remodulator work on ``xf``, while the ring
+after a reset or a restart count as zero. The equalizer, the error unit and the remodulator work on ``xf``, while the ring
 keeps the raw received sample ``x``. The prefilter delays the host by ``(T-1)/2`` samples.
+
+Prefilter coefficients
+~~~~~~~~~~~~~~~~~~~~~~
+
+``T`` is 47, so the prefilter delays the host by 23 samples. The coefficients are a least-squares lowpass at
+744,187.5 samples/s. Its passband runs from 0 to 100 kHz and its stopband from 129 kHz, just below the first
+sideband bin (356, at 129.4 kHz), to half the sample rate, with the stopband weighted 100 times the passband.
+The taps are scaled to add up to 16,384 and rounded to the nearest integer, and the centre tap takes the
+remainder, so the DC gain is exactly one. The passband stays within +0.28 and -0.94 dB, and the stopband lies
+at least 37.9 dB down (39.6 dB over the sideband bins). A 63-tap filter of the same design left the residual of
+the suppression run within 0.5 dB of this one, so the shorter delay line was kept.
+
+With ``c[46 - i] = c[i]``, the coefficients are
+
+=====  ======  =====  ======  =====  ======  =====  ======
+i      c[i]    i      c[i]    i      c[i]    i      c[i]
+=====  ======  =====  ======  =====  ======  =====  ======
+0      26      6      -12     12     -272    18     -987
+1      40      7      126     13     27      19     -721
+2      20      8      198     14     404     20     549
+3      -40     9      110     15     527     21     2,469
+4      -102    10     -111    16     182     22     4,203
+5      -104    11     -302    17     -491    23     4,906
+=====  ======  =====  ======  =====  ======  =====  ======
+
+Their magnitudes add up to 28,952, so an input that follows the signs of the taps at full scale drives the sum
+to 1.77 times the 12-bit range before ``sat12``. The script ``tools/make_prefilter.py`` holds the design above
+and computes these values. ``python3 tools/make_prefilter.py rtl/hic_prefilter_coefficients.sv`` writes them as
+the RTL module ``hic_prefilter_coefficients`` (``index`` 0 to 23 in, ``coefficient`` out), and the model takes
+its coefficients from the same script.
 
 Equalizer
 ---------
@@ -153,7 +183,10 @@ vector ends at the phase of ``y``. All vectors are 20 bits wide and all shifts a
 
 The right-hand sides use the values from before the iteration. The magnitude of ``s(n)`` is about
 1.6468 times ``AMPLITUDE``, so ``AMPLITUDE`` must stay below 19,895 for the output not to saturate. A zero
-input gives the host at phase zero, so the inversion and the canceller never see an undefined host.
+input is replaced by (1, 0), which does not give phase zero. From the second iteration on ``vx >>> i`` is zero,
+so ``vy`` stays at -1 and every later rotation turns the same way, and the result lies about 9.9 degrees below
+phase zero, (30,259, -5,263) at ``AMPLITUDE`` 18,655. It is a fixed value at the full constant envelope, so the
+inversion and the canceller never see an undefined host.
 
 Sample ring
 -----------
@@ -198,7 +231,7 @@ received window    112-D .. 2,159-D (received part)
 
 The prefilter delays the host by ``(T-1)/2`` samples and the equalizer by the spike position ``d``, so the host
 in the host window is that of received positions ``112-D .. 2,159-D``. Taking the received window ``D`` samples
-earlier, inside the 112-sample cyclic prefix, lines the two windows up. ``D`` is at most 47 + 31 = 78. The
+earlier, inside the 112-sample cyclic prefix, lines the two windows up. ``D`` is at most 47 + 23 = 70. The
 received bins then carry a fixed phase ramp of ``exp(-j*2*pi*k*D/2048)`` on bin ``k`` against the nominal window
 112 .. 2,159, which the demodulator takes out as a timing offset.
 
@@ -288,8 +321,9 @@ Pass 2, bin by bin:
                  M.im(k) = -sign(V.im) * min(floor(abs(V.im) * 2**G / P(k)), CLIP)
 
 So ``M(k) = 2**G * conj(V(k)) / abs(V(k))**2``, truncated toward zero, with each component's magnitude clipped
-to ``CLIP`` (0 to 32,767). The strongest bins get mantissas between 4,096 and 8,192, and a bin up to 18 dB
-weaker still fits before the clip. ``G`` is kept for the window job of the symbol. Each pass takes at most 20
+to ``CLIP`` (0 to 32,767). The strongest bins get mantissas between 4,096 and 8,192, so with ``CLIP`` at
+32,767 a bin 12 to 18 dB weaker than the strongest still fits before the clip, depending on where the strongest
+mantissa falls in that range. ``G`` is kept for the window job of the symbol. Each pass takes at most 20
 cycles a bin, 15,280 cycles for both.
 
 Canceller and output
@@ -347,7 +381,7 @@ Latency is counted from the acceptance of a symbol's last sample to the acceptan
 =======================================================================  ============
 Step after the last sample (full rate)                                   Cycles
 =======================================================================  ============
-prefilter, then the last remodulated sample reaches the ring            96
+prefilter, then the last remodulated sample reaches the ring             96
 received window: load and stage 1, stages 2 to 11, pipeline drains       11,440
 host window: the same                                                    11,440
 cancel: 382 bins, two spectrum reads each, pipeline                      784
@@ -496,28 +530,39 @@ Model results
 
 The reset values assume a host at about half of the input's full scale (amplitude 1,024). MODULUS is 1,920
 squared (3,686,400), so the equalized host settles at a magnitude of 1,920, and SPIKE_VALUE 30,720 (a gain of
-1.875) starts the equalizer at that level. AMPLITUDE 18,655 makes the remodulated host 16 times the equalizer
-output, which is ``a = 4`` and matches ``CANCEL_SHIFT = 13``. CLIP 16,384 is twice the largest mantissa of the
-strongest bin, so every bin within 6 dB of the strongest is inverted without clipping.
+1.875) starts the equalizer at that level. The spike also sets the estimate. The prefilter leaves the equalizer
+almost no signal in the sideband bins, so its response there stays close to the flat gain of the spike, and the
+inversion turns that response into the estimate. AMPLITUDE 18,655 makes the remodulated host 16 times the
+equalizer output (30,720, just below full scale), which is ``a = 4`` and matches ``CANCEL_SHIFT = 13``. CLIP
+16,384 is twice the largest mantissa of the strongest bin, so every bin within 6 dB of the strongest is inverted
+without clipping.
 
-The suppression run uses a synthetic hybrid signal with a fixed seed. The FM host carries two tones, the pilot
-and a tone on the stereo subcarrier (peak deviation 72.5 kHz). QPSK OFDM on the 382 sideband bins lies 20 dB
-below the host, both pass a second path of 0.12 at a delay of three samples, and noise 45 dB below the host is
-added before quantization to 12 bits. The host power in the sideband bins is measured against the received
-bins of the same digital signal and noise without the host, over ten symbols after 20 symbols of convergence.
-A core reset cuts symbol 30, and the last two columns cover symbols 50 to 59. Powers are in dB against the
-digital sidebands.
+The suppression run drives the model with a synthetic hybrid signal with a fixed seed. The FM host carries two
+audio tones, the 19 kHz pilot and a tone on the 38 kHz stereo subcarrier (peak deviation 72.5 kHz). QPSK OFDM
+on the 382 sideband bins lies 20 dB below the host, both pass a second path of 0.12 at a delay of three
+samples, and noise 45 dB below the host is added before quantization to 12 bits. For every symbol, the run also
+transforms the same digital signal and noise without the host over the received window (``R0``). The host power
+is then the power of ``R - R0`` over the sideband bins, the residual that of ``out - R0``, and the suppression
+their ratio. The first three columns cover symbols 20 to 29. A core reset cuts symbol 30, and the last three
+columns cover symbols 50 to 59. Powers are in dB against the digital sidebands.
 
-=====  ======  ========  ===========  ====================  =======================
-LANES  Host    Residual  Suppression  Residual after reset  Suppression after reset
-=====  ======  ========  ===========  ====================  =======================
-1      -19.1   1.0       -20.1        2.6                   -21.9
-2      -19.3   5.1       -24.4        3.8                   -24.7
-3      -19.2   6.1       -25.3        4.6                   -25.9
-=====  ======  ========  ===========  ====================  =======================
+=====  ======  ========  ===========  ============  ==============  =================
+LANES  Host    Residual  Suppression  Host          Residual        Suppression
+                                      after reset   after reset     after reset
+=====  ======  ========  ===========  ============  ==============  =================
+1      -20.2   -33.5     13.3         -20.0         -33.1           13.1
+2      -21.7   -33.2     11.5         -20.7         -33.1           12.4
+3      -20.2   -32.7     12.5         -20.6         -32.9           12.3
+=====  ======  ========  ===========  ============  ==============  =================
 
-The figures come from ``python3 model/suppression.py`` (60 symbols, about 20 s). All of them are negative. On
-this signal the canceller puts about 20 dB more power into the sideband bins than the host did, before the reset
-and after it alike. The constant-modulus error also sees the digital sidebands, so the equalizer learns a notch over
-the sideband bins. At ``LANES = 2`` the tap job's ``abs(V)`` falls from 480 to below 2 in some bins within ten
-symbols, and the clipped inverse then scales the host bins far above the host in the received bins.
+The figures come from ``python3 model/suppression.py`` (60 symbols at each ``LANES``, about 20 s). The
+residual lies about 33 dB below the digital sidebands at every ``LANES``, before and after the reset. The host
+figure moves by about 1.5 dB between rows because the received window moves with ``D``, so the residual is the
+steadier measure. The equalizer still adapts slowly outside the prefilter's passband, and over long runs its
+response in the sideband bins spreads. At ``LANES = 2`` the suppression over symbols 550 to 599 is 8.4 dB, and
+after a core reset at symbol 600 it is 8.7 dB over symbols 1,150 to 1,199 (``python3 model/suppression.py
+--lanes 2 --symbols 1200 --reset-symbol 600 --settle 550``).
+
+Without the prefilter, the same run gave a negative suppression at every ``LANES``, from -20.1 to -25.9 dB. The
+constant-modulus error then also saw the digital sidebands, so the equalizer learned a notch over them, and the
+clipped inverse scaled the host bins far above the host in the received bins.

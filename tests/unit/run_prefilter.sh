@@ -1,0 +1,58 @@
+#!/bin/sh
+# hic_prefilter unit test. The first argument is the build folder, the second the coefficient table.
+set -e
+
+out=${1:-/var/cache/hic/prefilter/unit}
+table=${2:-rtl/hic_prefilter_coefficients.sv}
+mkdir -p "$out"
+
+if [ ! -f "$table" ]; then
+  echo "run_prefilter: no coefficient table $table"
+  exit 1
+fi
+
+build() {
+  name=$1
+  coefficients=$2
+  shift 2
+  verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module hic_prefilter_tb -Mdir "$out/$name/obj" -o hic_prefilter_tb "$@" \
+    rtl/hic_prefilter.sv "$coefficients" tests/unit/hic_prefilter_tb.sv > "$out/$name/build.log" 2>&1
+}
+
+status=0
+run() {
+  name=$1
+  expect=$2
+  "$out/$name/obj/hic_prefilter_tb" +vectors="$out/$name" > "$out/$name.log" 2>&1 || true
+  result=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -n 1)
+  printf "%-12s %-40s (%s expected)\n" "$name" "${result:-no result}" "$expect"
+  case "$result" in
+    "BENCH $expect"*) ;;
+    *) status=1 ;;
+  esac
+}
+
+# the project's coefficients against the model
+python3 tests/unit/prefilter_vectors.py --output "$out/project" --seed 1
+build project "$table"
+run project PASS
+
+# the longest filter, random coefficients with the 16-bit extremes among them
+python3 tests/unit/prefilter_vectors.py --output "$out/random" --seed 2 --taps 63
+build random "$out/random/hic_prefilter_coefficients.sv" -GTAPS=63
+run random PASS
+
+# every coefficient at -32768, so that some sums reach the top bit of the total
+python3 tests/unit/prefilter_vectors.py --output "$out/extreme" --seed 3 --taps 63 --table extreme
+build extreme "$out/extreme/hic_prefilter_coefficients.sv" -GTAPS=63
+run extreme PASS
+
+# The bench must catch one coefficient that is off by its LSB.
+python3 tests/unit/prefilter_vectors.py --output "$out/wrong" --seed 1
+python3 tests/unit/prefilter_vectors.py --output "$out/wrong" --wrong-table "$table"
+build wrong "$out/wrong/hic_prefilter_coefficients.sv"
+run wrong FAIL
+
+grep -h "^FIGURE" "$out/project.log" || true
+exit $status
