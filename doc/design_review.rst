@@ -5,7 +5,8 @@ Before design work the plan was reviewed by three reviewers who had no part in i
 statement of work and the plan. Each looked for one kind of failure (ordinary operation, limits and errors, and
 budgets) and reported only faults shown with a worked case. Every finding was checked and the plan was
 changed. A second reading of the plan found C1 to C4, and the model's first suppression run found C5. The
-specification now settles all five.
+prefilter that fixes C5 changed the architecture, so it was reviewed the same way, by a reviewer with no part in
+it given only the statement of work and the specification, who found C6 to C9.
 
 A status of open means that the test or run in the row does not exist yet.
 
@@ -151,4 +152,40 @@ A status of open means that the test or run in the row does not exist yet.
        the sidebands. The ring keeps the raw samples, and the received window moves ``(T-1)/2`` samples
        earlier to match the prefilter's delay.
      - ``model/suppression.py``, bench workload
+     - open
+   * - C6
+     - With the prefilter the equalizer sees no signal over the sideband bins, so its response there stays at
+       the spike's flat gain and ``1/V`` is a configured constant, not a measured channel. A host at half the
+       level that the reset values assume is cancelled twice over (about 0 dB), and an echo of 0.5 caps
+       suppression near 7 dB.
+     - high
+     - None within the estimate that the statement of work defines (the reciprocal of the equalizer response
+       over the sideband bins). The weakness is stated in the specification's Model results with its figures.
+     - ``model/suppression.py`` level and echo cases
+     - open
+   * - C7
+     - The sideband response has no anchor. With LEAK = 0 it drifts and suppression falls by about 3 dB over
+       550 symbols. With LEAK above 0 the leak pulls every tap toward zero, the spike's flat gain collapses in
+       a few symbols and the estimate over the sidebands is several times too large.
+     - high
+     - Being studied in the model: a leak toward the start-up taps instead of zero, folded into the registered
+       update term so that the tap loop is unchanged.
+     - ``model/suppression.py`` long run
+     - open
+   * - C8
+     - The prefilter lets a strobe be accepted up to three samples before its slot starts. An RTL that
+       switches the active set at acceptance updates earlier samples with the new STEP and LEAK, and a strobe
+       latching ENABLE = 0 would drop samples accepted before it.
+     - medium
+     - The set latched at acceptance travels with the sample and switches at the strobe sample's slot start;
+       two close strobes each latch at their own acceptance.
+     - bench config and strobes, front unit test
+     - open
+   * - C9
+     - A window now spans positions ``112-D`` to 2,159, so the ring keeps ``1024 - D`` samples beyond it, not
+       1,024. A hold sized from the host window's start lets a long ``bin_ready`` stall overwrite received
+       positions 42 to 111 before the received load.
+     - low
+     - The ring hold protects positions ``112-D`` onwards until the received window's load has ended.
+     - bench backpressure (long stalls)
      - open

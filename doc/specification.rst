@@ -35,7 +35,7 @@ Each accepted sample first passes a fixed lowpass prefilter that keeps only the 
 32-cycle slot in which the filtered sample runs through the equalizer lanes. The equalizer output
 goes to the error unit, which finishes the constant-modulus error for the next slot's tap update, and to the
 host remodulator, which turns it into a constant-envelope host sample. The received sample and its remodulated
-host are written together into one word of the sample ring, about two slots after the sample was accepted.
+host are written together into one word of the sample ring, about three slots after the sample was accepted.
 
 The taps that the equalizer holds at the first sample of a symbol are stored in the snapshot memory. The
 transform engine takes them (the tap job), transforms them, and the channel inversion turns the result into the
@@ -66,7 +66,10 @@ Prefilter coefficients, and ``sat12`` clips to -2,048 .. 2,047. The prefilter ac
 cycles and delivers ``xf(n)`` a fixed number of cycles later (at most 40), and the equalizer slot of sample
 ``n`` starts once ``xf(n)`` is ready. Samples before the first sample
 after a reset or a restart count as zero. The equalizer, the error unit and the remodulator work on ``xf``, while the ring
-keeps the raw received sample ``x``. The prefilter delays the host by ``(T-1)/2`` samples.
+keeps the raw received sample ``x``. The prefilter delays the host by ``(T-1)/2`` samples. Its latency from
+acceptance to ``xf(n)`` is 28 cycles at ``T = 47``. A restart clears its history before the strobe sample
+enters it, and samples dropped while ``ENABLE = 0`` never enter it. It is clocked under the equalizer's root
+clock gate.
 
 Prefilter coefficients
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -209,14 +212,20 @@ ring write (at most one every 32 cycles) wins over a loader read of the same mac
 one cycle.
 
 A new slot is not started while the ring write of its sample could overwrite a sample that a pending window
-still needs. The held sample then keeps ``sample_ready`` low, so no sample is lost.
+still needs: positions ``112-D`` onwards until the received window's load has ended, and positions 112 onwards
+until the host window's load has ended. Up to two samples then wait between the input register and the slot,
+and ``sample_ready`` stays low until they move on, so no sample is lost. The exact cycle in which
+``sample_ready`` falls is not specified.
 
 Symbols and windows
 -------------------
 
 A symbol is the sample that carries ``symbol_start`` and the 2,159 samples after it (positions 0 to 2,159).
-The configuration set is latched by every accepted sample with ``symbol_start`` and applies from that sample on
-(see Registers). A strobe that arrives before position 2,159 of the open symbol drops that symbol: it sends no
+The configuration set is latched by every accepted sample with ``symbol_start`` and travels with that sample
+(see Registers). Samples accepted earlier keep the set they were accepted under, even when they are still in
+the prefilter. The set switches at the start of the strobe sample's equalizer slot: its filter pass, the update
+pass inside that slot (for the previous sample), and the error and remodulation of the strobe sample onwards
+use the new set. Two strobes accepted close together each latch the pending values at their own acceptance. A strobe that arrives before position 2,159 of the open symbol drops that symbol: it sends no
 bins, the DROPPED counter counts it, and the strobe opens a new symbol. Samples after position 2,159 with no new
 strobe are equalized and written to the ring but belong to no symbol.
 
@@ -391,7 +400,7 @@ total                                                                    about 2
 
 The budget is 27,000 cycles and the specification's limit 30,000. The tap job of the next symbol (1,024 for
 the load, 11,440 for the transform and at most 15,280 for the inversion) then ends about 52,000 cycles into that
-symbol's 69,120. The ring keeps 1,024 samples beyond a window, and the host window has been read about 12,500
+symbol's 69,120. The ring keeps ``1024 - D`` samples beyond a window (954 at the largest ``D``), and the host window has been read about 12,500
 cycles (390 samples) after the symbol's end, so at the full rate no slot ever waits for the ring. When
 ``bin_ready`` is held low long enough, the ring or the snapshot fills, ``sample_ready`` falls and the latency
 bound no longer applies.
