@@ -29,7 +29,7 @@ for lanes in 2 1 3; do
     rtl/hic_back.sv rtl/hic_sequencer.sv rtl/hic_ring.sv rtl/hic_snapshot.sv rtl/hic_spectrum.sv \
     rtl/hic_inversion.sv rtl/hic_canceller.sv rtl/hic_bin_output.sv rtl/hic_clock_gate.sv \
     rtl/hic_ram_1p_1024x64.sv rtl/hic_ram_1p_1024x32.sv rtl/hic_ram_1p_64x64.sv \
-    $engine tests/unit/sg13g2_slgcp_1.sv tests/unit/hic_back_tb.sv \
+    $engine tb/models/sg13g2_slgcp_1.v tests/unit/hic_back_tb.sv \
     $sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v > "$out/build$lanes.log" 2>&1
 done

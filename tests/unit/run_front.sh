@@ -7,7 +7,7 @@ mkdir -p "$out"
 
 sources="rtl/hic_front.sv rtl/hic_input.sv rtl/hic_prefilter.sv rtl/hic_prefilter_coefficients.sv
   rtl/hic_equalizer.sv rtl/hic_lane.sv rtl/hic_error.sv rtl/hic_remodulator.sv rtl/hic_clock_gate.sv
-  tests/unit/sg13g2_slgcp_1.sv tests/unit/hic_front_tb.sv"
+  tb/models/sg13g2_slgcp_1.v tests/unit/hic_front_tb.sv"
 
 status=0
 run() {
