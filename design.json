@@ -8,6 +8,8 @@
     "rtl/hic_ram_2p_1024x32.sv",
     "rtl/hic_ram_1p_1024x32.sv",
     "rtl/hic_ram_1p_64x64.sv",
+    "rtl/hic_prefilter_coefficients.sv",
+    "rtl/hic_prefilter.sv",
     "rtl/hic_input.sv",
     "rtl/hic_lane.sv",
     "rtl/hic_equalizer.sv",
@@ -32,18 +34,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "pclk", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "hic_tb",
-    "files": ["tb/hic_tb.sv"],
+    "files": [
+      "tb/hic_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 19,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=rate",
+      "+test=backpressure +seed=1",
+      "+test=strobes",
+      "+test=config",
+      "+test=apb +seed=1",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2",
+      "+test=reset_in_transfer"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/hic_model.py",
@@ -54,7 +92,15 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/hic_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/hic_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
