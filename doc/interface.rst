@@ -200,8 +200,8 @@ With ``bin_ready`` high and samples at the full rate, the last bin of a symbol i
 specification's limit of 30,000 cycles after the acceptance of that symbol's last sample (about 23,800
 expected). When ``bin_ready`` stays low, the two-entry output buffer fills and the window job stops. The next
 tap job cannot start, and the ring or the snapshot fills, so ``sample_ready`` falls and no sample is lost. At
-the full input rate and ``LANES = 2``, a stall that begins during a symbol's bins lowers ``sample_ready`` after
-about 78,000 cycles, when the following symbol's window is about to be overwritten. When ``bin_ready`` returns,
+the full input rate, a stall that begins during a symbol's bins lowers ``sample_ready`` after
+roughly 78,000 cycles, when the following symbol's window is about to be overwritten. When ``bin_ready`` returns,
 the bins are the same as without the stall, and the latency bound does not apply to the symbols involved.
 
 APB interface
@@ -256,7 +256,7 @@ of symbol 5, and symbol 6 is processed with 3 throughout.
    * - 0x04
      - ADAPT
      - RW
-     - 0x0006
+     - 0x0906
      - bits 3:0 STEP, bits 11:8 LEAK
    * - 0x08
      - SPIKE
@@ -302,7 +302,7 @@ of symbol 5, and symbol 6 is processed with 3 throughout.
      - ID
      - RO
      - constant
-     - bits 7:0 LANES, bits 31:8 0x484943 (0x48494302 at ``LANES = 2``)
+     - bits 7:0 LANES, bits 31:8 0x484943 (0x48494301 at ``LANES = 1``)
 
 The reset values of SPIKE, MODULUS, AMPLITUDE and CLIP are those of the specification's Registers table, which
 are set from the model's suppression run. SPIKE_INDEX resets to ``L / 2``.

@@ -133,12 +133,20 @@ The update of tap ``k`` for sample ``m = n-1`` is
 .. code-block:: text
 
    u[k] = rnd(e(m) * conj(x(m-k)), 12 + STEP)                exact, fits 18 bits
-   leak(w) = 0 if LEAK = 0, else w >>> LEAK                  per component, floor
-   w[k] = sat16(w[k] - leak(w[k]) + u[k])                    per component
+   leak(v) = 0 if LEAK = 0, else v >>> LEAK                  per component, floor
+   w[k] = sat16(w[k] - leak(w[k]) + leak(w0[k]) + u[k])      per component
 
-``STEP`` (0 to 15) and ``LEAK`` (0 to 15) are configuration fields. The read of ``w[k]``, the leak, the
-three-input add, the saturation and the write-back happen in one cycle, and ``u[k]`` is computed and registered
-in the cycle before.
+``STEP`` (0 to 15) and ``LEAK`` (0 to 15) are configuration fields. ``w0`` is the start-up tap set of the
+active configuration (see Start-up state), so ``leak(w0[k])`` is ``SPIKE_VALUE >>> LEAK`` in the real part of
+tap ``SPIKE_INDEX`` and zero everywhere else. The sum ``u[k] + leak(w0[k])`` still fits 18 bits. It is
+computed and registered in the cycle before, and the read of ``w[k]``, the leak, the three-input add, the
+saturation and the write-back happen in one cycle.
+
+The leak pulls the taps toward the start-up taps rather than toward zero. The prefilter leaves the equalizer
+almost no signal over the sideband bins, so nothing trains its response there. With no leak that response
+drifts, and a leak toward zero would pull the spike down until the estimate over the sidebands is several
+times too large. Because ``w0`` comes from the active set, a new SPIKE latched at a strobe moves the target at
+once, although the taps themselves are set only at a restart.
 
 Error unit
 ~~~~~~~~~~
@@ -163,8 +171,9 @@ Start-up state
 
 The constant-modulus algorithm has a fixed point at all-zero taps, so the taps never start at zero. After a core
 reset, and when a symbol start latches ``ENABLE = 1`` while the active set had ``ENABLE = 0``, the equalizer
-restarts: every tap is zero except ``w[SPIKE_INDEX] = (SPIKE_VALUE, 0)``, the delay line is zero and
-``e = 0``. A restart at a symbol start happens before that sample's filter pass, with the newly latched fields.
+restarts: the taps take the start-up values ``w0``, which are zero except
+``w0[SPIKE_INDEX] = (SPIKE_VALUE, 0)``, the delay line is zero and ``e = 0``. A restart at a symbol start
+happens before that sample's filter pass, with the newly latched fields.
 
 Host remodulator
 ----------------
@@ -418,8 +427,8 @@ addresses on ``apb_addr[7:0]``.
 Address  Name        Access  Reset     Fields
 =======  ==========  ======  ========  ==================================================================
 0x00     CONTROL     RW      1         bit 0 ENABLE
-0x04     ADAPT       RW      0x0006    bits 3:0 STEP, bits 11:8 LEAK
-0x08     SPIKE       RW      0x107800  bits 15:0 SPIKE_VALUE (signed), bits 21:16 SPIKE_INDEX
+0x04     ADAPT       RW      0x0906    bits 3:0 STEP, bits 11:8 LEAK
+0x08     SPIKE       RW      0x087800  bits 15:0 SPIKE_VALUE (signed), bits 21:16 SPIKE_INDEX
 0x0C     MODULUS     RW      0x384000  bits 23:0 MODULUS
 0x10     AMPLITUDE   RW      0x48DF    bits 14:0 AMPLITUDE
 0x14     CLIP        RW      0x4000    bits 14:0 CLIP
@@ -433,7 +442,7 @@ Address  Name        Access  Reset     Fields
 Reserved bits read as zero and ignore writes. Registers read back their pending value. An access to any other
 address, an access with ``apb_addr[1:0]`` not zero, a write to a read-only register, a write of SPIKE with
 ``SPIKE_VALUE = 0`` or ``SPIKE_INDEX >= L``, and any access while the core is in reset end with ``apb_slverr``
-and have no effect. SPIKE_INDEX resets to ``L / 2`` (the table shows ``LANES = 2``) and SPIKE_VALUE to 30,720.
+and have no effect. SPIKE_INDEX resets to ``L / 2`` (the table shows ``LANES = 1``) and SPIKE_VALUE to 30,720.
 
 With ``ENABLE = 0`` in the active set, accepted samples are dropped without being equalized, no symbol opens,
 and a strobe that latches ``ENABLE = 0`` drops the open symbol. Work already queued (a pending window job, its
@@ -539,12 +548,10 @@ Model results
 
 The reset values assume a host at about half of the input's full scale (amplitude 1,024). MODULUS is 1,920
 squared (3,686,400), so the equalized host settles at a magnitude of 1,920, and SPIKE_VALUE 30,720 (a gain of
-1.875) starts the equalizer at that level. The spike also sets the estimate. The prefilter leaves the equalizer
-almost no signal in the sideband bins, so its response there stays close to the flat gain of the spike, and the
-inversion turns that response into the estimate. AMPLITUDE 18,655 makes the remodulated host 16 times the
-equalizer output (30,720, just below full scale), which is ``a = 4`` and matches ``CANCEL_SHIFT = 13``. CLIP
-16,384 is twice the largest mantissa of the strongest bin, so every bin within 6 dB of the strongest is inverted
-without clipping.
+1.875) starts the equalizer at that level. AMPLITUDE 18,655 makes the remodulated host 16 times the equalizer
+output (30,720, just below full scale), which is ``a = 4`` and matches ``CANCEL_SHIFT = 13``. CLIP 16,384 is
+twice the largest mantissa of the strongest bin, so every bin within 6 dB of the strongest is inverted without
+clipping. The choice of LEAK 9 is explained under Long runs and the leak.
 
 The suppression run drives the model with a synthetic hybrid signal with a fixed seed. The FM host carries two
 audio tones, the 19 kHz pilot and a tone on the 38 kHz stereo subcarrier (peak deviation 72.5 kHz). QPSK OFDM
@@ -552,26 +559,84 @@ on the 382 sideband bins lies 20 dB below the host, both pass a second path of 0
 samples, and noise 45 dB below the host is added before quantization to 12 bits. For every symbol, the run also
 transforms the same digital signal and noise without the host over the received window (``R0``). The host power
 is then the power of ``R - R0`` over the sideband bins, the residual that of ``out - R0``, and the suppression
-their ratio. The first three columns cover symbols 20 to 29. A core reset cuts symbol 30, and the last three
-columns cover symbols 50 to 59. Powers are in dB against the digital sidebands.
+their ratio. The first three columns cover symbols 20 to 29. A core reset cuts symbol 30, and the next three
+columns cover symbols 50 to 59. The last column is the suppression over symbols 550 to 599 of a separate run of
+600 symbols without a reset. Powers and suppression are in dB, powers against the digital sidebands.
 
-=====  ======  ========  ===========  ============  ==============  =================
-LANES  Host    Residual  Suppression  Host          Residual        Suppression
-                                      after reset   after reset     after reset
-=====  ======  ========  ===========  ============  ==============  =================
-1      -20.2   -33.5     13.3         -20.0         -33.1           13.1
-2      -21.7   -33.2     11.5         -20.7         -33.1           12.4
-3      -20.2   -32.7     12.5         -20.6         -32.9           12.3
-=====  ======  ========  ===========  ============  ==============  =================
+=====  ======  ========  ===========  ============  ==============  =================  ===========
+LANES  Host    Residual  Suppression  Host          Residual        Suppression        Suppression
+                                      after reset   after reset     after reset        550 to 599
+=====  ======  ========  ===========  ============  ==============  =================  ===========
+1      -20.2   -33.6     13.4         -20.0         -33.4           13.4               14.1
+2      -21.7   -32.9     11.2         -20.7         -33.0           12.3               12.9
+3      -20.2   -32.5     12.3         -20.6         -32.2           11.6               12.8
+=====  ======  ========  ===========  ============  ==============  =================  ===========
 
-The figures come from ``python3 model/suppression.py`` (60 symbols at each ``LANES``, about 20 s). The
-residual lies about 33 dB below the digital sidebands at every ``LANES``, before and after the reset. The host
-figure moves by about 1.5 dB between rows because the received window moves with ``D``, so the residual is the
-steadier measure. The equalizer still adapts slowly outside the prefilter's passband, and over long runs its
-response in the sideband bins spreads. At ``LANES = 2`` the suppression over symbols 550 to 599 is 8.4 dB, and
-after a core reset at symbol 600 it is 8.7 dB over symbols 1,150 to 1,199 (``python3 model/suppression.py
---lanes 2 --symbols 1200 --reset-symbol 600 --settle 550``).
+The figures come from ``python3 model/suppression.py --long``, which takes about five minutes on three
+processes. Without ``--long`` the first six columns take about 10 s. The residual lies about 33 dB below the
+digital sidebands at every ``LANES``, before and after the reset. The host figure moves by about 1.5 dB between
+rows because the received window moves with ``D``, so the residual is the steadier measure.
 
 Without the prefilter, the same run gave a negative suppression at every ``LANES``, from -20.1 to -25.9 dB. The
 constant-modulus error then also saw the digital sidebands, so the equalizer learned a notch over them, and the
 clipped inverse scaled the host bins far above the host in the received bins.
+
+Long runs and the leak
+~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing trains the equalizer's response over the sideband bins, so over a long run that response is set by the
+leak. With ``LEAK = 0`` it spreads, and the suppression over symbols 550 to 599 falls to 11.7, 8.1 and 5.3 dB
+at ``LANES`` 1, 2 and 3 (``--long --leak 0``). At ``LANES = 1`` it is {LONG0} dB over symbols 2,950 to 2,999
+(``--lanes 1 --long 3000 --leak 0``), against {LONG9} dB with the reset values (``--lanes 1 --long 3000``).
+
+The leak is a floor shift, and that has two side effects which grow with ``LEAK``. The spike tap is pulled
+only while ``w >>> LEAK`` differs from ``SPIKE_VALUE >>> LEAK``, so it can rest anywhere in a band ``2**LEAK``
+wide (30,720 to 31,231 at ``LEAK = 9``). A small negative tap component also rises by one every sample, while
+a positive one below ``2**LEAK`` is left alone. At ``LEAK = 14`` the band reaches down to 16,384, so the spike
+tap can sink to about half of SPIKE_VALUE and the suppression keeps falling. The table gives the suppression at
+``LANES = 1`` for the runs above and for the cases of the next section (``--lanes 1 --long --leak N``, symbols
+550 to 599 except in the first column).
+
+=====  ===========  ===========  ===========  =============  ===========
+LEAK   Symbols      Long run     Host at 512  Host at 1,448  Echo 0.5
+       20 to 29
+=====  ===========  ===========  ===========  =============  ===========
+0      13.3         11.7         2.2          7.2            -1.0
+8      13.5         14.3         -1.1         9.8            3.3
+9      13.4         14.1         -1.6         9.8            4.0
+10     12.6         13.4         -2.0         9.3            4.6
+12     9.9          10.2         -4.8         12.3           3.3
+14     9.9          6.7          -2.3         8.6            -3.7
+=====  ===========  ===========  ===========  =============  ===========
+
+``LEAK`` 8 and 9 hold the suppression of the first symbols and keep it over the long run. ``LEAK = 9`` is the
+reset value because it keeps 0.7 dB more of the echo case, for 0.2 dB less in the long run and 0.5 dB less with
+the host at 512. With ``LEAK = 0`` the host at 512 starts at -6.5 dB (symbols 20 to 59), and its later figure
+moves only with the drift.
+
+Host level and echoes
+~~~~~~~~~~~~~~~~~~~~~
+
+The estimate over the sideband bins is the spike's flat gain, not a measured channel. The prefilter leaves the
+equalizer no signal there, so its response over the sideband bins is that of the start-up taps, and ``1/V``
+there follows SPIKE_VALUE rather than the channel. Suppression therefore depends on the host level and is
+capped by echoes. The canceller subtracts the host at about the level that the reset values assume, whatever
+the actual level. For a host at 512 the equalizer would need a gain of 3.75 (a tap of 61,440), beyond the
+range of a tap, so the spike saturates at 32,767 and the canceller subtracts nearly twice the host. For a host
+at 1,448 it subtracts only about 1,024/1,448 of the host, which alone caps the suppression at 10.7 dB. A second
+path of 0.5 at five samples makes the channel over the sideband bins vary between about 0.5 and 1.5, which a
+flat estimate cannot follow. The table gives the suppression over symbols 550 to 599 of 600-symbol runs with
+the reset values (``--long``). The whole input (host, digital sidebands and noise) is scaled for the level
+cases, and the second path replaces the nominal one in the echo case.
+
+=====================  ===========  ===========  ===========
+Case                   LANES = 1    LANES = 2    LANES = 3
+=====================  ===========  ===========  ===========
+nominal                14.1         12.9         12.8
+host at 512            -1.6         -1.7         -1.3
+host at 1,448          9.8          9.2          8.1
+echo 0.5 at 5 samples  4.0          4.7          5.0
+=====================  ===========  ===========  ===========
+
+Over symbols 20 to 59 the same cases lie within 0.5 dB of these figures, so they are floors rather than a
+slow start.

@@ -19,7 +19,7 @@ STAGES = 11
 SIDEBAND_BINS = list(range(356, 547)) + list(range(1502, 1693))
 
 RESET_CONTROL = 0x1
-RESET_ADAPT = 0x0006
+RESET_ADAPT = 0x0906
 RESET_SPIKE_VALUE = 30720
 RESET_MODULUS = 3_686_400
 RESET_AMPLITUDE = 18_655
@@ -201,6 +201,9 @@ class Equalizer:
         if config.leak:
             leak_re = weight_re >> config.leak
             leak_im = weight_im >> config.leak
+
+            # leak toward the start-up taps, folded into the update term
+            update_re[config.spike_index] += config.spike_value >> config.leak
         else:
             leak_re = 0
             leak_im = 0

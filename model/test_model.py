@@ -151,6 +151,51 @@ for lanes in (1, 2, 3):
           set(estimate["v_re"]) == {expected} and set(estimate["v_im"]) == {0},
           f"{sorted(set(estimate['v_re']))} against {expected}")
 
+# Tap loop
+
+# With e = (4096, 0) and STEP 0 an update pass gives u[k] = x(m-k).re exactly.
+# With a zero input and e = 0 the taps move by the leak alone.
+def updated_taps(config, taps_re, taps_im, x_re=(), error=(0, 0), passes=1):
+    equalizer = hic.Equalizer(1)
+    equalizer.restart(config)
+    equalizer.weight_re[:] = taps_re
+    equalizer.weight_im[:] = taps_im
+    equalizer.line_re[:len(x_re)] = x_re
+    equalizer.error = error
+    for _ in range(passes):
+        equalizer.step(0, 0, config)
+    return equalizer.weight_re.tolist(), equalizer.weight_im.tolist()
+
+
+anchored = dataclasses.replace(hic.reset_config(1), step=0, leak=10, spike_index=2)
+taps_re = [-500, 20000, 20000, -32768] + [0] * 12
+taps_im = [700, 0, -3000, 0] + [0] * 12
+weights = updated_taps(anchored, taps_re, taps_im, x_re=[0, 0, 0, -100], error=(4096, 0))
+check("leak pulls the spike tap toward SPIKE_VALUE and the others toward zero",
+      weights == ([-499, 19981, 20011, -32768] + [0] * 12, [700, 0, -2997, 0] + [0] * 12),
+      f"{weights[0][:4]} {weights[1][:4]}")
+
+# One saturating add: -32768 + 32 + 30 - 100 stays at -32768, where adding the
+# anchor after a first saturation would give -32738.
+taps_re[2] = -32768
+weights = updated_taps(anchored, taps_re, taps_im, x_re=[0, 0, -100], error=(4096, 0))
+check("the anchor term is added in the same saturating add", weights[0][2] == -32768,
+      str(weights[0][2]))
+
+weights = updated_taps(dataclasses.replace(anchored, leak=0), [0, 0, 20000] + [0] * 13, [0] * 16)
+check("LEAK 0 leaves the taps alone", weights[0][2] == 20000, str(weights[0][2]))
+
+# Without signal the spike tap climbs back to exactly SPIKE_VALUE (30720 is a
+# multiple of 2**10), while a tap above it stops at the top of the same 2**LEAK
+# band and a plain tap stops just below 2**LEAK.
+weights = updated_taps(anchored, [-500, 20000, 20000, 0] + [0] * 12, [700] + [0] * 15, passes=5000)
+check("with no signal the spike tap settles at SPIKE_VALUE",
+      weights[0][:4] == [0, 1023, 30720, 0] and weights[1][0] == 700, str(weights[0][:4]))
+moved = dataclasses.replace(anchored, spike_index=3)
+weights = updated_taps(moved, [0, 0, 0, 32000] + [0] * 12, [0] * 16, passes=300)
+check("a spike tap above SPIKE_VALUE stops at the top of its band", weights[0][3] == 31743,
+      str(weights[0][3]))
+
 # Configuration latched at a strobe
 
 stimulus = [(37 * n % 1500 - 750) & 0xFFF | (((53 * n % 1300 - 650) & 0xFFF) << 12)

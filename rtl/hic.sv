@@ -1,6 +1,6 @@
 // Host interference canceller, top level
 module hic #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,6 +32,9 @@ module hic #(
   output logic        apb_ready,
   output logic        apb_slverr
 );
+
+  // The prefilter's length also sets the delay between the received and host windows.
+  localparam int PREFILTER_TAPS = 47;
 
   // scan insertion rewires these
   assign scan_out = '0;
@@ -142,7 +145,8 @@ module hic #(
   logic         ring_last;
 
   hic_front #(
-    .LANES (LANES)
+    .LANES          (LANES),
+    .PREFILTER_TAPS (PREFILTER_TAPS)
   ) u_front (
     .clk                 (clk),
     .reset_n             (core_reset_n),
@@ -181,7 +185,8 @@ module hic #(
   );
 
   hic_back #(
-    .LANES (LANES)
+    .LANES           (LANES),
+    .PREFILTER_DELAY ((PREFILTER_TAPS - 1) / 2)
   ) u_back (
     .clk               (clk),
     .reset_n           (core_reset_n),

@@ -4,7 +4,7 @@
 // then on its window job, whose host bins the canceller takes out of the received bins. The inversion and the
 // canceller sit behind root clock gates that open only while they run.
 module hic_back #(
-  parameter int LANES = 2,
+  parameter int LANES = 1,
   parameter int PREFILTER_DELAY = 23
 ) (
   input  logic        clk,

@@ -4,7 +4,7 @@
 // never stalls. A bin that reaches the end while the output buffer is full is dropped together with every bin
 // behind it, and issue starts again from that bin.
 module hic_canceller #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        reset_n,

@@ -4,7 +4,7 @@
 // the previous one has still to write. Point a lies in bank parity(a) at word a[10:1], so the two points of
 // a butterfly always sit in different macros. The last stage also hands its bins to the back.
 module hic_engine #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        reset_n,

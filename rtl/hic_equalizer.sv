@@ -1,9 +1,10 @@
 // Equalizer: the lanes, the 32-cycle slot counter, the lane sum and y, and the snapshot words.
 // A slot starts on slot_start. The lanes' sums are final in cycle 18, so y(n) is registered at the end of that
 // cycle. The error e(n-1) and its component sum are copied at the slot start, because the error unit
-// overwrites its result for sample n while the update pass of slot n still runs.
+// overwrites its result for sample n while the update pass of slot n still runs. The step and the anchor are
+// copied there as well, since the next slot's set can arrive in cycle 31.
 module hic_equalizer #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic               clk,
   input  logic               reset_n,
@@ -18,6 +19,8 @@ module hic_equalizer #(
   input  logic         [3:0] leak,
   input  logic signed [15:0] spike_value,
   input  logic         [5:0] spike_index,
+  input  logic signed [15:0] anchor_value,
+  input  logic         [5:0] anchor_index,
   input  logic signed [15:0] error_re,
   input  logic signed [15:0] error_im,
   output logic signed [15:0] y_re,
@@ -51,11 +54,13 @@ module hic_equalizer #(
   // A sample taken in cycle 30 starts its slot right after cycle 31, so back-to-back slots are 32 cycles apart.
   assign slot_free = !slot_active || (slot_cycle >= 5'd30);
 
-  // per-slot copies of the error and the step
+  // per-slot copies of the error, the step and the anchor
   logic signed [15:0] slot_error_re;
   logic signed [15:0] slot_error_im;
   logic signed [16:0] slot_error_sum;
   logic         [3:0] slot_step;
+  logic signed [15:0] slot_anchor_value;
+  logic         [5:0] slot_anchor_index;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -63,11 +68,19 @@ module hic_equalizer #(
       slot_error_im <= '0;
       slot_error_sum <= '0;
       slot_step <= '0;
+      slot_anchor_value <= '0;
+      slot_anchor_index <= '0;
     end else if (slot_start) begin
       slot_error_re <= error_re;
       slot_error_im <= error_im;
       slot_error_sum <= 17'(error_re) + 17'(error_im);
       slot_step <= step;
+      slot_anchor_index <= anchor_index;
+      if (leak == 4'd0) begin
+        slot_anchor_value <= '0;
+      end else begin
+        slot_anchor_value <= anchor_value >>> leak;
+      end
     end
   end
 
@@ -86,8 +99,10 @@ module hic_equalizer #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [15:0] spike_select;
+    logic [15:0] anchor_select;
 
     assign spike_select = (spike_index[5:4] == 2'(lane)) ? (16'h0001 << spike_index[3:0]) : 16'h0000;
+    assign anchor_select = (slot_anchor_index[5:4] == 2'(lane)) ? (16'h0001 << slot_anchor_index[3:0]) : 16'h0000;
 
     hic_lane u_lane (
       .clk             (clk),
@@ -98,6 +113,8 @@ module hic_equalizer #(
       .spike_value     (spike_value),
       .leak            (leak),
       .step            (slot_step),
+      .anchor_select   (anchor_select),
+      .anchor_value    (slot_anchor_value),
       .error_re        (slot_error_re),
       .error_im        (slot_error_im),
       .error_sum       (slot_error_sum),

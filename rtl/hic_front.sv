@@ -3,7 +3,8 @@
 // restart, and the gated units keep it open while their work is in progress, so an idle front clocks only its
 // input stage.
 module hic_front #(
-  parameter int LANES = 2
+  parameter int LANES = 1,
+  parameter int PREFILTER_TAPS = 47
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -60,6 +61,8 @@ module hic_front #(
   logic [5:0]  restart_spike_index;
   logic [3:0]  slot_step;
   logic [3:0]  slot_leak;
+  logic [15:0] slot_spike_value;
+  logic [5:0]  slot_spike_index;
   logic [23:0] slot_modulus;
   logic [14:0] slot_amplitude;
   logic        work_request;
@@ -108,6 +111,8 @@ module hic_front #(
     .restart_spike_index (restart_spike_index),
     .slot_step           (slot_step),
     .slot_leak           (slot_leak),
+    .slot_spike_value    (slot_spike_value),
+    .slot_spike_index    (slot_spike_index),
     .slot_modulus        (slot_modulus),
     .slot_amplitude      (slot_amplitude),
     .symbol_open         (symbol_open),
@@ -139,7 +144,9 @@ module hic_front #(
   );
 
   // gated units
-  hic_prefilter u_prefilter (
+  hic_prefilter #(
+    .TAPS (PREFILTER_TAPS)
+  ) u_prefilter (
     .clk       (gated_clk),
     .reset_n   (reset_n),
     .clear     (restart_clear),
@@ -173,6 +180,8 @@ module hic_front #(
     .leak             (slot_leak),
     .spike_value      (restart_spike_value),
     .spike_index      (restart_spike_index),
+    .anchor_value     (slot_spike_value),
+    .anchor_index     (slot_spike_index),
     .error_re         (error_re),
     .error_im         (error_im),
     .y_re             (y_re),

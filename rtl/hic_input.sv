@@ -43,6 +43,8 @@ module hic_input (
   output logic [11:0] slot_filtered_im,
   output logic  [3:0] slot_step,
   output logic  [3:0] slot_leak,
+  output logic [15:0] slot_spike_value,
+  output logic  [5:0] slot_spike_index,
   output logic [23:0] slot_modulus,
   output logic [14:0] slot_amplitude,
   output logic        symbol_open,
@@ -263,6 +265,8 @@ module hic_input (
 
   assign slot_step = slot_settings.step;
   assign slot_leak = slot_settings.leak;
+  assign slot_spike_value = slot_settings.spike_value;
+  assign slot_spike_index = slot_settings.spike_index;
   assign slot_modulus = slot_settings.modulus;
   assign slot_amplitude = slot_settings.amplitude;
   assign open_spike_index = slot_settings.spike_index;

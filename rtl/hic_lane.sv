@@ -1,8 +1,9 @@
 // Equalizer lane: 16 complex taps, their delay-line entries, the filter pass and the tap update.
 // A slot runs the filter pass in cycles 0 to 15 (tap k with x(n-k) in cycle k) and the update pass for the
 // previous sample in cycles 16 to 31, where tap k is read, leaked, updated and written back in cycle 16 + k.
-// The update term is computed from e(n-1) and x(n-1-k) over the three cycles before. A restart clears every
-// tap and the delay line in one cycle and writes the spike through the tap loop in the next.
+// The update term is computed from e(n-1) and x(n-1-k) over the three cycles before, and the anchor tap's term
+// also carries the leak of the start-up spike. A restart clears every tap and the delay line in one cycle and
+// writes the spike through the tap loop in the next.
 module hic_lane (
   input  logic               clk,
   input  logic               reset_n,
@@ -12,6 +13,8 @@ module hic_lane (
   input  logic signed [15:0] spike_value,
   input  logic         [3:0] leak,
   input  logic         [3:0] step,
+  input  logic        [15:0] anchor_select,
+  input  logic signed [15:0] anchor_value,
   input  logic signed [15:0] error_re,
   input  logic signed [15:0] error_im,
   input  logic signed [16:0] error_sum,
@@ -216,12 +219,14 @@ module hic_lane (
   logic signed [12:0] update_operand_sum;
   logic signed [12:0] update_operand_difference;
   logic               update_operand_valid;
+  logic               update_operand_anchor;
   logic signed [29:0] update_common;
   logic signed [29:0] update_real_part;
   logic signed [29:0] update_imaginary_part;
   logic signed [28:0] correlation_re;
   logic signed [28:0] correlation_im;
   logic               correlation_valid;
+  logic               correlation_anchor;
   logic signed [17:0] update_re;
   logic signed [17:0] update_im;
 
@@ -231,16 +236,21 @@ module hic_lane (
     update_imaginary_part = error_re * update_operand_sum;
   end
 
-  // rnd(a, 12 + STEP) is computed as ((a >>> (11 + STEP)) + 1) >>> 1, which gives the same result
+  // rnd(a, 12 + STEP) is computed as ((a >>> (11 + STEP)) + 1) >>> 1, which gives the same result.
+  // The anchor's leak term a enters that add as 2a + 1, so the anchor tap costs no adder of its own.
+  logic signed [15:0] anchor_term;
+  logic signed [16:0] rounding_re;
   logic signed [28:0] scaled_re;
   logic signed [28:0] scaled_im;
   logic signed [17:0] rounded_re;
   logic signed [17:0] rounded_im;
 
   always_comb begin
+    anchor_term = anchor_value & {16{correlation_anchor}};
+    rounding_re = {anchor_term, 1'b1};
     scaled_re = correlation_re >>> (5'd11 + 5'(step));
     scaled_im = correlation_im >>> (5'd11 + 5'(step));
-    rounded_re = 18'((scaled_re + 29'sd1) >>> 1);
+    rounded_re = 18'((scaled_re + 29'(rounding_re)) >>> 1);
     rounded_im = 18'((scaled_im + 29'sd1) >>> 1);
   end
 
@@ -250,13 +260,16 @@ module hic_lane (
       update_operand_sum <= '0;
       update_operand_difference <= '0;
       update_operand_valid <= 1'b0;
+      update_operand_anchor <= 1'b0;
       correlation_re <= '0;
       correlation_im <= '0;
       correlation_valid <= 1'b0;
+      correlation_anchor <= 1'b0;
       update_re <= '0;
       update_im <= '0;
     end else begin
       update_operand_valid <= |update_select;
+      update_operand_anchor <= |(update_select & anchor_select);
       if (|update_select) begin
         update_operand_re <= update_x_re;
         update_operand_sum <= 13'(update_x_re) + 13'(update_x_im);
@@ -264,6 +277,7 @@ module hic_lane (
       end
 
       correlation_valid <= update_operand_valid;
+      correlation_anchor <= update_operand_anchor;
       if (update_operand_valid) begin
         correlation_re <= 29'(update_common - update_real_part);
         correlation_im <= 29'(update_common - update_imaginary_part);

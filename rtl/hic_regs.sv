@@ -4,7 +4,7 @@
 // access that meets it ends with an error. The fourth edge covers a reset that falls just before the access
 // edge and leaves the synchronizer's first flop metastable for a cycle. The handshake is cleared synchronously from its own copy of presetn.
 module hic_regs #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -50,6 +50,7 @@ module hic_regs #(
 
   // reset values
   localparam logic [3:0]  RESET_STEP = 4'd6;
+  localparam logic [3:0]  RESET_LEAK = 4'd9;
   localparam logic [15:0] RESET_SPIKE_VALUE = 16'd30720;
   localparam logic [5:0]  RESET_SPIKE_INDEX = 6'(TAPS / 2);
   localparam logic [23:0] RESET_MODULUS = 24'd3686400;
@@ -232,7 +233,7 @@ module hic_regs #(
     if (!reset_n) begin
       config_enable <= 1'b1;
       config_step <= RESET_STEP;
-      config_leak <= 4'd0;
+      config_leak <= RESET_LEAK;
       config_spike_value <= RESET_SPIKE_VALUE;
       config_spike_index <= RESET_SPIKE_INDEX;
       config_modulus <= RESET_MODULUS;

@@ -4,7 +4,7 @@
 // most one tap and only those pairs read the macro. A snapshot write from the front takes the port, and the
 // loader read behind it waits a cycle.
 module hic_snapshot #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        reset_n,

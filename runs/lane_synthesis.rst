@@ -63,6 +63,7 @@ Run                              Cells   Flops  Clock gates  Worst slack (ns)   
 four multipliers a product       12,514  1,288  24           not timed           not timed
 three multipliers a product      11,635  1,334  24           1.334               1.659
 same, without clock gates        13,760  1,333  0            1.245               1.855
+with the anchor term             11,825  1,334  24           1.490               1.773
 ===============================  ======  =====  ===========  ==================  =================
 
 The counts include ABC's buffers (517 in the second run), so a lane is about 11,100 cells of logic and
@@ -79,6 +80,16 @@ Unit                 Cells   Flops
 The input stage carries the configuration three times (latched with the strobe, active, and the set before it
 for samples still ahead of a strobe) and two samples between their prefilter run and their slot, which is most
 of its flops.
+
+Anchor term
+-----------
+
+The leak now pulls the taps toward the start-up taps, so the update term of the spike tap carries
+``SPIKE_VALUE >>> LEAK`` as well. It enters the rounding add of the update term, one cycle ahead of the loop, and
+the loop's logic is unchanged. The last row of the table above is this version. The worst slack is now 1.490 ns
+(into ``tap_im`` from the read select) and the path from a tap register back to a tap register has 1.773 ns.
+Because the loop is the same, the swap between the real and the imaginary group comes from ABC's mapping. The
+update term itself still has 3.1 ns to spare, and the lane grew by 190 cells.
 
 What this does not cover
 ------------------------

@@ -356,7 +356,7 @@ module hic_tb;
     load_case("workload");
     lanes = case_lanes;
     reset_value[0] = 32'd1;
-    reset_value[1] = 32'h6;
+    reset_value[1] = 32'h906;
     reset_value[2] = 32'(8 * lanes) << 16 | 32'd30720;
     reset_value[3] = 32'h38_4000;
     reset_value[4] = 32'h48df;

@@ -20,7 +20,7 @@ run() {
 }
 
 for lanes in 1 2 3; do
-  if [ $lanes = 2 ]; then
+  if [ $lanes = 1 ]; then
     cases=tests/cases
   else
     cases=$out/cases$lanes
