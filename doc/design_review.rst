@@ -168,10 +168,11 @@ A status of open means that the test or run in the row does not exist yet.
        550 symbols. With LEAK above 0 the leak pulls every tap toward zero, the spike's flat gain collapses in
        a few symbols and the estimate over the sidebands is several times too large.
      - high
-     - Being studied in the model: a leak toward the start-up taps instead of zero, folded into the registered
-       update term so that the tap loop is unchanged.
-     - ``model/suppression.py`` long run
-     - open
+     - The leak pulls toward the start-up taps instead of zero, folded into the registered update term so
+       that the tap loop is unchanged, and LEAK resets to 9. Suppression then holds near 13.8 dB over 3,000
+       symbols at ``LANES = 1``, where it fell to 5.4 dB without the leak.
+     - ``model/suppression.py --long``, ``model/test_model.py`` tap loop checks, front unit test
+     - fixed
    * - C8
      - The prefilter lets a strobe be accepted up to three samples before its slot starts. An RTL that
        switches the active set at acceptance updates earlier samples with the new STEP and LEAK, and a strobe

@@ -312,8 +312,9 @@ SPIKE_VALUE reads back in bits 15:0 without sign extension. AMPLITUDE is accepte
 saturates above 19,894. METRIC is loaded when the error of a symbol's position 2,159 is done, and SYMBOLS and
 DROPPED count up by one at each event.
 
-SPIKE_VALUE and SPIKE_INDEX set the taps only at a restart (core reset, or a strobe that latches
-``ENABLE = 1`` after ``ENABLE = 0``), while SPIKE_INDEX also places the windows and the taps of every symbol.
+SPIKE_VALUE and SPIKE_INDEX load the taps only at a restart (core reset, or a strobe that latches
+``ENABLE = 1`` after ``ENABLE = 0``). From every strobe on they also set the target of the tap leak, and
+SPIKE_INDEX places the windows and the taps of every symbol.
 To move the spike, software writes ``ENABLE = 0`` and the new SPIKE, lets one strobe latch them, and then
 writes ``ENABLE = 1`` for the next strobe.
 

@@ -586,8 +586,9 @@ Long runs and the leak
 
 Nothing trains the equalizer's response over the sideband bins, so over a long run that response is set by the
 leak. With ``LEAK = 0`` it spreads, and the suppression over symbols 550 to 599 falls to 11.7, 8.1 and 5.3 dB
-at ``LANES`` 1, 2 and 3 (``--long --leak 0``). At ``LANES = 1`` it is {LONG0} dB over symbols 2,950 to 2,999
-(``--lanes 1 --long 3000 --leak 0``), against {LONG9} dB with the reset values (``--lanes 1 --long 3000``).
+at ``LANES`` 1, 2 and 3 (``--long --leak 0``). At ``LANES = 1`` it keeps falling, to 5.4 dB over symbols
+2,950 to 2,999 (``--lanes 1 --long 3000 --leak 0``). With the reset values it is 13.5 dB over the same
+symbols (``--lanes 1 --long 3000``), and the windows of 10 symbols that ``--verbose`` prints show no trend.
 
 The leak is a floor shift, and that has two side effects which grow with ``LEAK``. The spike tap is pulled
 only while ``w >>> LEAK`` differs from ``SPIKE_VALUE >>> LEAK``, so it can rest anywhere in a band ``2**LEAK``
