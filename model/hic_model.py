@@ -505,6 +505,11 @@ def expected_words(symbols):
     return bins, spans
 
 
+def metric_words(symbols):
+    """METRIC as the register holds it once each symbol's last sample is done."""
+    return [symbol["metric"] & 0xFFFFFFFF for symbol in symbols]
+
+
 def check_case(directory):
     directory = Path(directory)
     lanes, stimulus, configs, info = read_case(directory)
@@ -512,7 +517,8 @@ def check_case(directory):
     symbols = model.run(stimulus, configs)
     bins, spans = expected_words(symbols)
     failures = 0
-    for name, words in (("expected.hex", bins), ("symbols.hex", spans)):
+    for name, words in (("expected.hex", bins), ("symbols.hex", spans),
+                        ("metrics.hex", metric_words(symbols))):
         stored = read_hex(directory / name)
         if stored != words:
             failures += 1

@@ -186,6 +186,7 @@ def write_case(case, lanes, root):
         "".join(f"{w:08x}\n" for config in configs for w in config.words()))
     (directory / "expected.hex").write_text("".join(f"{w:012x}\n" for w in bins))
     (directory / "symbols.hex").write_text("".join(f"{w:016x}\n" for w in spans))
+    (directory / "metrics.hex").write_text("".join(f"{w:08x}\n" for w in hic.metric_words(symbols)))
     (directory / "case.txt").write_text(
         f"lanes {lanes}\nsamples {case.samples}\nsymbols {len(symbols)}\nabout {case.about}\n")
     return len(symbols)
@@ -223,6 +224,11 @@ bits 23:0 are the stimulus index of the symbol's strobe sample and bits 55:32 th
 sample (position 2,159). A symbol whose last sample comes before a core reset is listed as if all
 its bins had left. Whether they did depends on timing, so the testbench compares the bins that
 came out and drops the rest of that symbol.
+
+``metrics.hex`` holds one 32-bit word for each expected symbol, in the same order. It is the value
+that METRIC takes when the error of the symbol's last sample is done, which is the sum of
+``abs(d(n))`` over the symbol's 2,160 samples. METRIC holds it until the next symbol completes or a
+core reset clears it.
 
 ``case.txt`` gives ``lanes``, ``samples`` and ``symbols`` and a line ``about`` that describes the
 case.

@@ -115,10 +115,10 @@ module hic_tb;
   endtask
 
   // random numbers, one stream per purpose so that one process does not shift another
-  int unsigned random_state [4];
+  int unsigned random_state [5];
 
   function automatic void seed_random(int unsigned value);
-    for (int stream = 0; stream < 4; stream++) begin
+    for (int stream = 0; stream < 5; stream++) begin
       random_state[stream] = (value + 32'd1) * 32'h9e3779b9 ^ (32'h85ebca6b * (stream + 1));
       if (random_state[stream] == 0) random_state[stream] = 32'h1234567;
     end
@@ -220,6 +220,7 @@ module hic_tb;
   logic [42:0] expected [$];
   int symbol_strobe [$];
   int symbol_last [$];
+  int unsigned symbol_metric [$];
   int strobe_at [$];
   int reset_at [$];
   int case_lanes = 0;
@@ -326,9 +327,17 @@ module hic_tb;
       symbol_last.push_back(int'(hex_words[index][55:32]));
     end
 
+    read_hex({folder, "metrics.hex"});
+    symbol_metric.delete();
+    foreach (hex_words[index]) begin
+      if (hex_words[index][63:32] != 0) fail($sformatf("%0s: metric word %0d is wider than 32 bits", name, index));
+      symbol_metric.push_back(hex_words[index][31:0]);
+    end
+
     // the case must agree with itself
     if (stimulus.size() != case_samples) fail($sformatf("%0s: %0d samples, case.txt says %0d", name, stimulus.size(), case_samples));
     if (symbol_strobe.size() != case_symbols) fail($sformatf("%0s: %0d symbols, case.txt says %0d", name, symbol_strobe.size(), case_symbols));
+    if (symbol_metric.size() != case_symbols) fail($sformatf("%0s: %0d metric words for %0d symbols", name, symbol_metric.size(), case_symbols));
     if (expected.size() != BINS * case_symbols) fail($sformatf("%0s: %0d bins for %0d symbols", name, expected.size(), case_symbols));
     if (config_words.size() != 8 * strobe_at.size()) fail($sformatf("%0s: %0d configuration words for %0d strobes", name, config_words.size(), strobe_at.size()));
     for (int entry = 0; entry < strobe_at.size(); entry++) begin
@@ -495,6 +504,7 @@ module hic_tb;
   // register model
   int symbols_expected_count = 0;
   int dropped_expected_count = 0;
+  logic [31:0] metric_expected = '0;
 
   function automatic bit register_error(bit write, logic [7:0] address, logic [31:0] wdata);
     if (address[1:0] != 2'b00) return 1'b1;
@@ -849,7 +859,12 @@ module hic_tb;
     start = 0;
     foreach (reset_at[position]) if (reset_at[position] < sample_count) start = reset_at[position];
     symbols_expected_count = 0;
-    foreach (symbol_strobe[symbol]) if (symbol_strobe[symbol] >= start && symbol_last[symbol] < sample_count) symbols_expected_count++;
+    metric_expected = '0;
+    foreach (symbol_strobe[symbol])
+      if (symbol_strobe[symbol] >= start && symbol_last[symbol] < sample_count) begin
+        symbols_expected_count++;
+        metric_expected = symbol_metric[symbol];
+      end
     dropped_expected_count = 0;
     for (int entry = 0; entry < strobe_at.size(); entry++) begin
       if (strobe_at[entry] < start || strobe_at[entry] >= sample_count) continue;
@@ -875,17 +890,53 @@ module hic_tb;
   endtask
 
   task automatic check_counters(input int sample_count);
-    logic [31:0] metric;
-    bit error;
-    bit completed;
     predict_counters(sample_count);
     apb_read_expect(ADDR_SYMBOLS, 32'(symbols_expected_count % 65536), "SYMBOLS after the run");
     apb_read_expect(ADDR_DROPPED, 32'(dropped_expected_count % 65536), "DROPPED after the run");
-    $display("counters: SYMBOLS %0d DROPPED %0d", symbols_expected_count, dropped_expected_count);
-    if (symbols_expected_count > 0) begin
-      apb_transfer(1'b0, ADDR_METRIC, '0, metric, error, completed);
-      if (!completed || error) fail("read of METRIC ended with an error");
-      if (metric == 0) fail("METRIC is zero after a completed symbol");
+    apb_read_expect(ADDR_METRIC, metric_expected, "METRIC after the run");
+    $display("counters: SYMBOLS %0d DROPPED %0d METRIC %0d", symbols_expected_count, dropped_expected_count, metric_expected);
+  endtask
+
+  // METRIC of each symbol, read while the register must still hold it
+  bit metric_reads = 1'b1;
+  int metrics_compared = 0;
+
+  // Stimulus index at which METRIC may next change: the next symbol's last sample or the next core
+  // reset, else sample_count.
+  function automatic int metric_hold_end(int symbol, int sample_count);
+    int limit;
+    limit = sample_count;
+    if (symbol + 1 < symbol_last.size() && symbol_last[symbol + 1] < limit) limit = symbol_last[symbol + 1];
+    foreach (reset_at[position]) if (reset_at[position] > symbol_last[symbol] && reset_at[position] < limit) limit = reset_at[position];
+    return limit;
+  endfunction
+
+  // The read waits 1,000 to 30,000 cycles after the symbol's last sample, but starts at the latest 20
+  // samples before the next change, since a held APB bus can delay it by a few hundred cycles.
+  task automatic check_metrics(input int sample_count);
+    int hold_end;
+    int deadline;
+    int delay;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    metrics_compared = 0;
+    foreach (symbol_last[symbol]) begin
+      if (symbol_last[symbol] >= sample_count) break;
+      hold_end = metric_hold_end(symbol, sample_count);
+      if (hold_end < sample_count && hold_end - symbol_last[symbol] < 100) continue;
+      deadline = hold_end >= sample_count ? sample_count + 1 : hold_end - 20;
+      delay = random_range(4, 1000, 30000);
+      while (samples_accepted <= symbol_last[symbol]) @(samples_accepted);
+      for (int cycle = 0; cycle < delay && samples_accepted < deadline; cycle++) @(negedge clk);
+      apb_transfer(1'b0, ADDR_METRIC, '0, data, error, completed);
+      if (!completed || error) fail($sformatf("read of METRIC for symbol %0d ended with an error", symbol));
+      if (hold_end < sample_count && samples_accepted >= hold_end)
+        fail($sformatf("read of METRIC for symbol %0d ended after sample %0d", symbol, hold_end));
+      if (data !== symbol_metric[symbol])
+        fail($sformatf("symbol %0d (strobe at sample %0d): METRIC 0x%08h, expected 0x%08h",
+                       symbol, symbol_strobe[symbol], data, symbol_metric[symbol]));
+      metrics_compared++;
     end
   endtask
 
@@ -912,8 +963,13 @@ module hic_tb;
     bin_checking = 1'b1;
     $display("case %0s: %0d samples, %0d symbols", name, sample_count, symbols);
 
-    run_stream(sample_count, pace);
-    wait_for_bins(drain_cycles, name);
+    fork
+      begin
+        run_stream(sample_count, pace);
+        wait_for_bins(drain_cycles, name);
+      end
+      if (metric_reads) check_metrics(sample_count);
+    join
     check_counters(sample_count);
 
     latency_max = 0;
@@ -923,8 +979,8 @@ module hic_tb;
       if (latency > latency_max) latency_max = latency;
     end
     case_latency_max = latency_max;
-    $display("case %0s: %0d bins compared, largest latency %0d cycles, longest wait for sample_ready %0d cycles",
-             name, bins_compared, latency_max, sample_wait_max);
+    $display("case %0s: %0d bins and %0d METRIC values compared, largest latency %0d cycles, longest wait for sample_ready %0d cycles",
+             name, bins_compared, metrics_compared, latency_max, sample_wait_max);
   endtask
 
   // Both resets fall after time zero, so that their edges reach every flop of a netlist.
@@ -1080,10 +1136,13 @@ module hic_tb;
     apb_read_expect(address, pending[address[4:2]], "first access after presetn");
   endtask
 
+  // The METRIC reads stay out of this run, where a presetn pulse would meet them instead of the
+  // transfer that it targets.
   task automatic test_apb_reset();
     load_case("workload");
     set_watchdog_cycles(longint'(case_sample_count(2)) * 40 + 100000);
     ready_mode = READY_HIGH;
+    metric_reads = 1'b0;
     fork
       run_case("workload", 2, PACE_FULL, 40000);
       begin
