@@ -11,5 +11,6 @@ hybrid FM IBOC signal ahead of OFDM demodulation, as one flat block on IHP SG13G
    interface
    floorplan
    rtl_structure
+   verification
    design_review
    integration

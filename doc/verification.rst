@@ -1,0 +1,88 @@
+Verification
+============
+
+The block is checked against the bit-exact reference model (``model/hic_model.py``) at three levels: unit
+testbenches for the large units, the self-checking top-level testbench that sign-off runs on the RTL and on the
+netlists, and model checks of the arithmetic. The top-level testbench was written from the specification, not
+from the RTL, and compares every bin with ``tests/cases/``, which ``model/make_cases.py`` generates.
+
+Top-level testbench
+-------------------
+
+``tb/hic_tb.sv`` has twelve runs. Each has a watchdog and ends with ``BENCH PASS`` only if every check held.
+
+=================================  ============================================================================
+Run                                What it shows
+=================================  ============================================================================
+``+test=workload``                 sustained input, every bin and METRIC exact, ``FIGURE symbol_cycles`` and
+                                   ``FIGURE latency_cycles`` against 69,120 and 30,000 cycles
+``+test=idle``                     configured, enabled, no samples: no bins, ``sample_ready`` high (idle power)
+``+test=rate``                     the real input rate (about 134.4 cycles a sample, with jitter), bit-exact
+``+test=backpressure +seed=1``     random ``bin_ready`` with single-cycle drops and a 90,000 to 120,000-cycle
+                                   stall across symbols: 382 bins a symbol in order, no sample lost (R1, R5, C9)
+``+test=strobes``                  an early strobe (drop) and a missing strobe, DROPPED read back (R5)
+``+test=config``                   configuration written inside and between symbols, CLIP at 0 and 32,767,
+                                   ENABLE off and on (R3, C8)
+``+test=apb +seed=1``              every register, reset values, reserved bits and every error case
+``+test=core_reset``               ``rst_n`` alone in mid-traffic at 80 ns, an access in the first cycle after
+                                   (R6, R7)
+``+test=apb_reset``                ``presetn`` alone in mid-traffic at 80 ns, an access in the first cycle after
+``+test=both_resets +seed=1``      both resets from a random start, then a clean bit-exact case (C3)
+``+test=both_resets +seed=2``      the same from another start and clock phase
+``+test=reset_in_transfer``        ``rst_n`` and then ``presetn`` in each ``pclk`` cycle of a read and a write (R7, C3)
+=================================  ============================================================================
+
+Figures from ``signoff run signoff/hic.toml --only lock,design,bench,mutants,coverage`` at the commit that
+added the METRIC check: all twelve runs pass in about 17 s of simulation, ``symbol_cycles`` 69,120 and
+``latency_cycles`` 23,827. Mutants: 27 of 30 caught over all modules and 19 of 20 in control logic. Coverage:
+96.9% of lines and 95.1% of branches.
+
+Surviving mutants
+-----------------
+
+None of the four survivors changes a port, so no testbench can catch them.
+
+=====================================================  ========================================================
+Mutant                                                 Why no port shows it
+=====================================================  ========================================================
+``hic_input``: ``slot_member`` stuck at 1              The metric sum is reloaded by a symbol's first sample and
+                                                       read at its last, and every sample between belongs to
+``hic_error``: ``member`` stuck at 1 (metric)          the symbol, so the condition never changes a value.
+``u_back.inversion_enable`` stuck at 1 at the gate     The inversion is clocked while idle. Its registers only
+                                                       change while it runs, so only power changes.
+``u_back.inversion_enable`` never reset                The enable reloads from a signal that is low during
+                                                       reset at the first edge of any legal reset.
+=====================================================  ========================================================
+
+Unit testbenches
+----------------
+
+========================================  ============================================================
+Script                                    Unit and checks
+========================================  ============================================================
+``tests/unit/run_front.sh``               ``hic_front`` at ``LANES`` 1, 2 and 3: ring and snapshot words,
+                                          metrics, drops, random holds, against model dumps
+``tests/unit/run_back.sh``                ``hic_back`` with the real engine: bins, latency, long stalls,
+                                          drops during tap jobs and inversions
+``tests/unit/run_engine.sh``              ``hic_engine``: window and tap jobs, 11,440 cycles, the bank and
+                                          two-port assertions (R4)
+``tests/unit/run_prefilter.sh``           ``hic_prefilter``: impulse, saturation, clears, gaps
+``tests/unit/run_handshake.sh``           ``hic_apb`` and ``hic_regs``: both resets in every cycle of a
+                                          transfer, random clock phase, one four-state Icarus run
+========================================  ============================================================
+
+Each was seen to fail on an injected fault. The model checks (``model/test_model.py``) cover the remodulator's
+zero input, the inversion's zero bin and clip extremes, the tap-job magnitude, the anchored leak and the
+prefilter.
+
+Known gaps
+----------
+
+- No case reaches the state in which both snapshot halves are owned and a strobe sample waits on them. A
+  symbol's tap job waits only for the previous window job, and a stall long enough to hold two tap jobs fills
+  the ring first, so the ring hold always stops the input before the snapshot hold can.
+- The channel estimate over the sideband bins follows SPIKE_VALUE rather than the channel (review finding C6),
+  so suppression depends on the host level and is capped by strong echoes. The model's suppression run gives
+  the figures.
+- Gate-level simulation, the scan shift through every chain and the four-state check of control outputs on the
+  final netlist are not run yet.
