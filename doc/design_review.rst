@@ -8,7 +8,8 @@ changed. A second reading of the plan found C1 to C4, and the model's first supp
 prefilter that fixes C5 changed the architecture, so it was reviewed the same way, by a reviewer with no part in
 it given only the statement of work and the specification, who found C6 to C9.
 
-A status of open means that the test or run in the row does not exist yet.
+The status gives what the test or run in the row showed at the last landing, and open where it does not exist
+yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +29,14 @@ A status of open means that the test or run in the row does not exist yet.
        block). Outputs come from flops, inputs reach a flop through at most their enable logic.
      - bench backpressure (random ``bin_ready`` with single-cycle drops, 382 bins a symbol in order), port
        timing at sign-off
-     - open
+     - bench passes, port timing open
    * - R2
      - In the last stage butterfly ``b`` writes bins ``k`` and ``k + 1024``. For ``k`` = 478 to 546 both are
        sideband bins, so 69 cycles need two writes to the single-port spectrum memory.
      - medium
      - One-entry holding register in front of the spectrum memory. Its backlog stays at one or less.
      - bench workload, one-access assertion in the spectrum wrapper
-     - open
+     - bench passes
    * - R3
      - A configuration write lands in any ``clk`` cycle. A new STEP in slot cycle 21 updates taps 0 to 4 with
        the old step and 5 to 15 with the new one, which no model reproduces. A CLIP raised between the two
@@ -44,7 +45,7 @@ A status of open means that the test or run in the row does not exist yet.
      - Configuration in the ``clk`` domain, latched at the next accepted strobe sample. Every unit, tap job and
        inversion included, uses the set of its symbol.
      - bench config (writes between and inside symbols), ``model/test_model.py`` (CLIP at both ends)
-     - open
+     - bench and model pass
    * - R4
      - Banks by address bit 0. Stage 1 writes points ``p`` and ``p + 1024`` to one bank and stage 2 reads 0 and
        512 from one bank, so a butterfly takes two cycles, 21,700 cycles a transform and 43,400 for the two
@@ -52,7 +53,7 @@ A status of open means that the test or run in the row does not exist yet.
      - medium
      - Bank is the parity of address bits 10 to 0, word is bits 10 to 1.
      - bench workload (latency figure), bank assertion in the engine
-     - open
+     - unit test passes
    * - R5
      - One snapshot. With ``bin_ready`` low from 23,000 to 69,200 cycles after symbol ``n``, the tap job of
        ``n + 1`` waits and the strobe of ``n + 2`` overwrites its taps, so ``n + 1`` is cancelled with the wrong
@@ -61,7 +62,7 @@ A status of open means that the test or run in the row does not exist yet.
      - Two snapshot halves, each owned by a symbol until its tap job has read it. A strobe sample waits while
        neither is free. A dropped symbol frees its half. A snapshot write wins over the tap job's read.
      - bench backpressure (long stalls across symbols), bench strobes (early strobe during a tap job)
-     - open
+     - bench passes
    * - R6
      - Reset clears the taps. Then ``y = 0`` and ``e = 0``, the update and the leak are zero and the taps stay
        zero. The host window transforms to zero, nothing is cancelled and the inversion divides by zero in all
@@ -71,7 +72,7 @@ A status of open means that the test or run in the row does not exist yet.
        input and the inversion gives CLIP for a zero bin.
      - bench core_reset, ``model/suppression.py`` (suppression after a restart), ``model/test_model.py`` (zero
        inputs)
-     - open
+     - bench and model pass
    * - R7
      - ``rst_n`` falls 0.2 ns before the ``pclk`` edge that captures read data. The read register clears with
        bit skew during capture and the reset reaches ``pclk`` 20 to 40 ns later, so the read ends OKAY with a
@@ -80,7 +81,7 @@ A status of open means that the test or run in the row does not exist yet.
      - The ``clk`` half of the handshake is not reset by ``rst_n`` and answers with an error while the core is
        in reset (refined by C3).
      - bench reset_in_transfer (``rst_n`` in each cycle of a read and a write)
-     - open
+     - bench and unit test pass
    * - R8
      - The unit estimates add up to 35,600 cells at ``LANES = 2``, 15% over 31,000, so ``LANES = 1`` (26,600)
        is nearest. That outline is about 2,365 um wide, and the south macro row as first drawn needed 2,315 um
@@ -88,8 +89,8 @@ A status of open means that the test or run in the row does not exist yet.
      - high
      - Estimates restated, south pin window 60 um and row 2,255 um, rows checked against the smallest outline.
        ring2 moves inside if less than 40 um is spare.
-     - ``runs/lane_synthesis.rst`` (cells by unit), floorplan check in CI on the placed design
-     - open
+     - ``runs/unit_count.rst`` (cells by unit), floorplan check in CI on the placed design
+     - counted, 47% over the plan
    * - R9
      - Macro inputs need up to 1.06 ns of hold at slow (A_DIN) against 0.33 ns from a flop, -0.78 ns on 414
        pins and about 830 delay cells in no budget. The read path used 7.55 ns and a 0.15 ns setup.
@@ -105,7 +106,7 @@ A status of open means that the test or run in the row does not exist yet.
      - Leak as a registered one-hot select, a clock gate for each tap in place of the write mux, one lane
        synthesized at the slow corner first.
      - ``runs/lane_synthesis.rst``, setup at sign-off (slow)
-     - open
+     - synthesis and placement pass, sign-off open
    * - C1
      - The tap job halves in all 11 stages. A spike of 32,767 gives 16 in every bin, so the equalizer response
        keeps about four significant bits. The echo taps of a two-path channel fall below one bit and the
@@ -114,7 +115,7 @@ A status of open means that the test or run in the row does not exist yet.
      - Only stage 1 and the stages with span below ``L`` halve. A spike of 16,384 then gives 256 in every bin at
        ``LANES = 2`` where it gave 8.
      - ``model/test_model.py`` (spike response), ``model/suppression.py`` (two-path channel)
-     - open
+     - model passes
    * - C2
      - The host window lags the received window by the spike delay ``d`` (16 at ``LANES = 2``). With both
        windows at positions 112 to 2,159, ``1/W`` advances the host circularly, so its last 16 samples are
@@ -123,7 +124,7 @@ A status of open means that the test or run in the row does not exist yet.
      - The received window is taken ``d`` samples earlier, inside the cyclic prefix, and tap ``k`` is placed at
        point ``(k - d) mod 2048``.
      - ``model/suppression.py``, bench workload
-     - open
+     - model and bench pass
    * - C3
      - ``presetn`` falls at the ``clk`` edge where a configuration register loads, and its asynchronous clear
        of the request synchronizer leaves the register partly written. ``rst_n`` falls while a configuration
@@ -133,7 +134,7 @@ A status of open means that the test or run in the row does not exist yet.
        held data is not reset. A read or write ends with an error if a synchronized copy of ``rst_n`` is low at
        its ``clk`` edge or any of the next three.
      - bench apb_reset, both_resets and reset_in_transfer, clock-domain crossing check at sign-off
-     - open
+     - bench and unit test pass, crossings open
    * - C4
      - Two readings of which snapshot a symbol uses. In one, symbol ``n`` is cancelled with the estimate from
        symbol ``n - 1``'s taps and symbol 0 has none. A model and RTL that read it differently match on no bin.
@@ -141,7 +142,7 @@ A status of open means that the test or run in the row does not exist yet.
      - Symbol ``n``'s tap job runs after symbol ``n - 1``'s window job and before its own, and its window job
        uses only that estimate.
      - bench workload (symbol 0 included), ``model/test_model.py``
-     - open
+     - bench passes
    * - C5
      - The first model run of the synthetic hybrid signal showed the canceller adding about 20 dB of power to
        the sideband bins at every ``LANES``. The constant-modulus error also sees the digital sidebands, so
@@ -152,7 +153,7 @@ A status of open means that the test or run in the row does not exist yet.
        the sidebands. The ring keeps the raw samples, and the received window moves ``(T-1)/2`` samples
        earlier to match the prefilter's delay.
      - ``model/suppression.py``, bench workload
-     - open
+     - fixed, model passes
    * - C6
      - With the prefilter the equalizer sees no signal over the sideband bins, so its response there stays at
        the spike's flat gain and ``1/V`` is a configured constant, not a measured channel. A host at half the
@@ -181,7 +182,7 @@ A status of open means that the test or run in the row does not exist yet.
      - The set latched at acceptance travels with the sample and switches at the strobe sample's slot start;
        two close strobes each latch at their own acceptance.
      - bench config and strobes, front unit test
-     - open
+     - bench and unit test pass
    * - C9
      - A window now spans positions ``112-D`` to 2,159, so the ring keeps ``1024 - D`` samples beyond it, not
        1,024. A hold sized from the host window's start lets a long ``bin_ready`` stall overwrite received
@@ -189,4 +190,4 @@ A status of open means that the test or run in the row does not exist yet.
      - low
      - The ring hold protects positions ``112-D`` onwards until the received window's load has ended.
      - bench backpressure (long stalls)
-     - open
+     - bench passes
