@@ -77,3 +77,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the flow after floorplanning; functional mode holds scan_en and test_mode low"
+
+# Scan ports have no budget in the specification's limits. They are timed at 40% of their clock outside the
+# block, in functional mode against the core clock and in shift mode against the 40 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]

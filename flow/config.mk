@@ -1,0 +1,96 @@
+# OpenROAD-flow-scripts settings for the hic block
+
+HIC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = hic
+export DESIGN_NICKNAME = hic
+export PLATFORM = ihp-sg13g2
+
+# The RTL file list is design.json's, in its order.
+export VERILOG_FILES = $(addprefix $(HIC_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HIC_ROOT)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+ifneq ($(LANES),)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+endif
+
+export SDC_FILE = $(HIC_ROOT)/constraints/hic_flow.sdc
+export HIC_SDC_FILE = $(SDC_FILE)
+
+# macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist \
+        RM_IHPSG13_2P_1024x32_c2_bm_bist \
+        RM_IHPSG13_1P_1024x32_c2_bm_bist \
+        RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+# The SRAMs' fast view is characterized at -55 C and the cells' at -40 C. The kit has no other.
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# corners
+# The flow repairs at both corners, and synthesis maps against the slow one.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+# The area script maps for delay on this kit and gave the faster logic, and the buffers that ABC adds are
+# removed at the floorplan, where the resizer buffers with placement in view.
+export SYNTH_SCRIPT = $(HIC_ROOT)/flow/synth.tcl
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export HIC_CLOCK_GATE = sg13g2_slgcp_1
+# A group under four flops keeps its enable multiplexers, which are smaller than a gate.
+export HIC_CLOCK_GATE_MIN_FLOPS = 4
+
+# floorplan
+# Outline 2,556.00 x 1,825.74 um (1.4:1), derived in the floorplan document: 5,283 sites by 477 rows of
+# core, 10.08 um (21 sites) inside the die on the sides and 11.34 um (three rows) at the top and bottom.
+export DIE_AREA = 0 0 2556.00 1825.74
+export CORE_AREA = 10.08 11.34 2545.92 1814.40
+export MAKE_TRACKS = $(HIC_ROOT)/flow/tracks.tcl
+export POST_FLOORPLAN_TCL = $(HIC_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(HIC_ROOT)/flow/macro_place.tcl
+export TAPCELL_TCL = $(HIC_ROOT)/flow/rows.tcl
+export PDN_TCL = $(HIC_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HIC_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HIC_ROOT)/flow/supplies.tcl
+export PRE_IO_PLACEMENT_TCL = $(HIC_ROOT)/flow/pins.tcl
+
+# clock tree
+# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster takes at most eight sinks and the
+# trunk from the south pin window gets a buffer every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# repair after the tree
+# The port budgets follow the tree's mean arrival, so timing is repaired in our own hook once the SDC has been
+# read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HIC_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(HIC_ROOT)/flow/global_route.tcl
+# Timing is repaired once, after the tree. Setup reads pessimistically on global-route parasitics on this kit,
+# and a repair there is slow at this size.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route and fill
+# Fill goes in ahead of the router, with no decap cells, which break the kit's M1.b rule. The rows are then
+# full, so antenna repair after detailed routing would find no room for a diode and is left to global route.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(HIC_ROOT)/flow/fill.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# runs
+export NUM_CORES = 8
