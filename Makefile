@@ -74,6 +74,13 @@ image:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_image.tcl RUN_LOG_NAME_STEM=placed_image \
 	  HIC_CHECK_ODB=$(PLACED) HIC_IMAGE=$(CURDIR)/doc/images/hic_placed.png
 
+.PHONY: image-routed
+image-routed:
+	@mkdir -p doc/images
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_image.tcl RUN_LOG_NAME_STEM=routed_image \
+	  HIC_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb HIC_IMAGE=$(CURDIR)/doc/images/hic_routed.png
+	convert doc/images/hic_routed.png -colors 64 -strip PNG8:doc/images/hic_routed.png
+
 # sign-off
 # The flow runs from whatever is missing in build/flow, so a clean checkout is built from synthesis to GDS.
 SIGNOFF_OUT ?= build/signoff/hic-full

@@ -11,7 +11,10 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 
-# setup and hold
+source [file join [file dirname [info script]] macro_clock.tcl]
+
+# slew and capacitance, then setup and hold
+repair_design_helper
 repair_timing_helper
 
 detailed_placement

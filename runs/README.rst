@@ -12,6 +12,11 @@ Run                  Stage reached               WNS (ns)    TNS (ns)   Hold (ns
 ``unit_count``       synthesis, LANES 1 to 3     \-          \-         \-          \-        \-     644,760
 ``place_array``      detailed placement          -1.268      -16.252    -0.682      \-        \-     864,269
 ``place_booth``      detailed placement          +0.282      0          -0.683      \-        \-     803,064
+``route_first``      GDS                         +0.320      0          +0.050      0         0      912,275
+``signoff_first``    sign-off                    +0.017      0          -0.333      0         0      912,275
 ===================  ==========================  ==========  =========  ==========  ========  =====  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there.
+The ``route_first`` figures are the flow's own: setup on the extracted layout, hold after the repair that
+follows the clock tree (placement parasitics), and DRC as the router's violation count. The ``signoff_first``
+figures are sign-off's, with maximum RC and derates, and its DRC count is the kit deck's.

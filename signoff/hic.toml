@@ -1,6 +1,8 @@
 # Sign-off of the flat hic block
 include = "signoff/hic.limits.toml"
 design = "design.json"
+# The kit decks and extraction on a 4.7 mm2 die can take longer than the default time-outs allow.
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/hic/base/1_2_yosys.v"
