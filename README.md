@@ -16,7 +16,7 @@ edge, ring 2 and the two working-set banks along the south edge, the snapshot me
 ## Targets and results
 
 The figures come from the runs named in the last column (records in `runs/`), made on the RTL and flow of
-commit `5cffa63` with the clock-tree hooks of the commit that adds `runs/signoff_first.rst`. The block is
+commit `5cffa63` with the clock-tree hooks as they stood before commit `f2a5bb0`. The block is
 **not signed off**: the first full `signoff run` (run `signoff_first`) ended SIGNOFF FAIL, and every item that
 failed is listed in `signoff/pending` with its figure. A run after the last hook change (SRAM clock pins moved
 up the tree and a design repair after the tree, in `flow/post_cts.tcl`) has not been made.
@@ -73,7 +73,7 @@ Open (each with its figure in `signoff/pending`):
 | `tests/unit/` | unit testbenches of the front, back, engine, prefilter and APB handshake |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own SDC |
 | `flow/` | the ORFS configuration and its Tcl hooks: synthesis, floorplan, pins, power grid, scan |
-| `scripts/` | own checks (floorplan and scan targets, flow reports) and report helpers |
+| `scripts/` | own checks (floorplan and scan targets, flow reports) and report scripts |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, floorplan, RTL structure, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
