@@ -81,14 +81,193 @@ image-routed:
 	  HIC_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb HIC_IMAGE=$(CURDIR)/doc/images/hic_routed.png
 	convert doc/images/hic_routed.png -colors 64 -strip PNG8:doc/images/hic_routed.png
 
+# IR-drop feed points
+# The chip's TopMetal2 straps cross the block every 180 um, VDD and VSS alternating (doc/integration.rst).
+CHIP_GRID = HIC_CHIP_GRID_PITCH=180 HIC_CHIP_GRID_VDD_OFFSET=45 HIC_CHIP_GRID_VSS_OFFSET=135
+
+.PHONY: ir-sources
+ir-sources:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_sources.tcl RUN_LOG_NAME_STEM=ir_sources \
+	  HIC_CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(CHIP_GRID) HIC_SOURCES=$(CURDIR)/signoff/hic_sources.toml
+
 # sign-off
 # The flow runs from whatever is missing in build/flow, so a clean checkout is built from synthesis to GDS.
+# Every check runs even after one fails, and the target fails at the end if any did.
 SIGNOFF_OUT ?= build/signoff/hic-full
+OWN_CHECKS = check-layout scan-shift four-state idle-power
+OWN_CHECKS_FAILS = check-layout-fails scan-shift-fails four-state-fails idle-power-fails
 
-.PHONY: signoff
+.PHONY: signoff own-checks
 signoff: final
-	$(MAKE) --no-print-directory check-floorplan
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out $(SIGNOFF_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS) $(OWN_CHECKS_FAILS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# netlist simulations: scan shift and four-state reset
+SIM_WORK ?= build/sim
+SIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_REPORT ?= $(FLOW_REPORTS)/scan_chains.txt
+
+.PHONY: scan-shift scan-shift-fails scan-chains-traced four-state four-state-fails
+scan-shift:
+	scripts/scan_shift.sh $(SIM_NETLIST) $(SCAN_REPORT) $(SIM_WORK)/scan_shift
+
+# The bad case skips one flop of chain 3 in a copy of the netlist, and the simulation must find that chain short.
+scan-shift-fails:
+	@mkdir -p $(SIM_WORK)/scan_shift_bad
+	tclsh tests/cases/scan_chain_break.tcl 3 100 $(SCAN_REPORT) $(SIM_NETLIST) $(SIM_WORK)/scan_shift_bad/hic.v
+	@if scripts/scan_shift.sh $(SIM_WORK)/scan_shift_bad/hic.v $(SCAN_REPORT) $(SIM_WORK)/scan_shift_bad; then \
+	  echo "scan_shift passed a broken chain"; exit 1; \
+	elif grep -q '^SCAN FAIL chain 3: .* flops shifted' $(SIM_WORK)/scan_shift_bad/scan_shift.log; then \
+	  echo "scan_shift refused the broken chain, as it must"; \
+	else \
+	  echo "scan_shift failed on the broken chain for another reason"; exit 1; \
+	fi
+
+# chain lengths for a netlist whose scan report is lost
+scan-chains-traced:
+	@mkdir -p $(SIM_WORK)
+	tclsh scripts/scan_shift.tcl $(SIM_NETLIST) $(SIM_WORK)/scan_chains_traced.txt
+
+four-state:
+	scripts/four_state.sh $(SIM_NETLIST) $(SIM_WORK)/four_state
+
+# The bad case takes the reset off the bin_valid flop in a copy of the netlist.
+four-state-fails:
+	@mkdir -p $(SIM_WORK)/four_state_bad
+	tclsh tests/cases/four_state_no_reset.tcl bin_valid $(SIM_NETLIST) $(SIM_WORK)/four_state_bad/hic.v
+	@if scripts/four_state.sh $(SIM_WORK)/four_state_bad/hic.v $(SIM_WORK)/four_state_bad; then \
+	  echo "four_state passed a netlist without the bin_valid reset"; exit 1; \
+	elif grep -q '^FOUR_STATE FAIL bin_valid' $(SIM_WORK)/four_state_bad/four_state.log; then \
+	  echo "four_state refused the netlist without the bin_valid reset, as it must"; \
+	else \
+	  echo "four_state failed without the bin_valid reset for another reason"; exit 1; \
+	fi
+
+# own checks of the routed layout
+CHECKS_WORK ?= build/checks
+CHECK_THREADS ?= 2
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS ?= $(FLOW_RESULTS)/6_final.gds
+# Sign-off's own extraction scales the parasitics by corner, so the clock check reads its files.
+SPEF_slow ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SPEF_typ ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+SPEF_fast ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+UTILIZATION_LIMIT ?= 52.0
+UTILIZATION_TOLERANCE ?= 1.0
+PYTHON_EXE ?= python3
+CHECKS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(CHECKS_WORK)) NUM_CORES=$(CHECK_THREADS)
+
+.PHONY: check-layout check-layout-fails check-clock-tree check-clock-tree-fails check-utilization \
+  check-utilization-fails check-topmetal2 check-topmetal2-fails
+check-layout: check-clock-tree check-utilization check-topmetal2
+check-layout-fails: check-clock-tree-fails check-utilization-fails check-topmetal2-fails
+
+# Each corner and mode runs in a session of its own. A run that misses a limit still writes its report, and
+# the rule fails at the end unless every report ends in a pass.
+CLOCK_RUNS = slow-func slow-shift typ-func typ-shift fast-func fast-shift
+CLOCK_REPORTS = $(foreach run,$(CLOCK_RUNS),$(CHECKS_WORK)/clock_tree/$(run).txt)
+check-clock-tree: $(addprefix check-clock-tree-,$(CLOCK_RUNS))
+	@tail -qn1 $(CLOCK_REPORTS) > $(CHECKS_WORK)/clock_tree/summary.txt
+	@cat $(CHECKS_WORK)/clock_tree/summary.txt
+	@if grep -qv ": PASS, " $(CHECKS_WORK)/clock_tree/summary.txt; then echo "clock_tree: FAIL"; exit 1; fi
+	@echo "clock_tree: PASS at every corner and mode"
+
+check-clock-tree-%: CLOCK_CORNER = $(word 1,$(subst -, ,$*))
+check-clock-tree-%: CLOCK_MODE = $(word 2,$(subst -, ,$*))
+check-clock-tree-%:
+	@mkdir -p $(CHECKS_WORK)/clock_tree
+	@rm -f $(CHECKS_WORK)/clock_tree/$*.txt
+	-$(CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$(CLOCK_CORNER)_$(CLOCK_MODE) \
+	  HIC_CHECK_ODB=$(abspath $(FINAL_ODB)) HIC_CLOCK_SPEF=$(abspath $(SPEF_$(CLOCK_CORNER))) \
+	  HIC_CLOCK_CORNER=$(CLOCK_CORNER) HIC_CLOCK_MODE=$(CLOCK_MODE) HIC_CLOCK_SDC=$(CURDIR)/constraints/hic_$(CLOCK_MODE).sdc \
+	  HIC_CLOCK_REPORT=$(abspath $(CHECKS_WORK))/clock_tree/$*.txt
+
+# The damage adds four delay cells ahead of one register and a clock-path transition limit, at the slow corner
+# in functional mode. The check must refuse it, name that register as the latest sink and list the slews.
+check-clock-tree-fails:
+	@mkdir -p $(CHECKS_WORK)/clock_tree
+	@report=$(abspath $(CHECKS_WORK))/clock_tree/damaged.txt; \
+	if $(CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_damaged \
+	  HIC_CHECK_ODB=$(abspath $(FINAL_ODB)) HIC_CLOCK_SPEF=$(abspath $(SPEF_slow)) \
+	  HIC_CLOCK_CORNER=slow HIC_CLOCK_MODE=func HIC_CLOCK_SDC=$(CURDIR)/constraints/hic_func.sdc \
+	  HIC_CLOCK_REPORT=$$report HIC_CHECK_DAMAGE=$(CURDIR)/tests/cases/clock_tree_bad.tcl; then \
+	  echo "clock_tree passed a damaged tree"; exit 1; \
+	fi; \
+	sink=$$(sed -n 's/^Delay cells added ahead of //p' $$report); \
+	if [ -z "$$sink" ] || ! grep -F " ns at $$sink" $$report | grep -q "^  insertion " || \
+	  ! grep -q "^FAIL .* over the clock-path transition limit$$" $$report; then \
+	  echo "clock_tree failed on the damaged tree without finding the damage"; exit 1; \
+	fi; \
+	echo "clock_tree refused the damaged tree, as it must"
+
+check-utilization:
+	$(CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization \
+	  HIC_CHECK_ODB=$(abspath $(FINAL_ODB)) HIC_UTILIZATION_LIMIT=$(UTILIZATION_LIMIT) \
+	  HIC_UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE)
+
+check-utilization-fails:
+	@if $(CHECKS) run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl RUN_LOG_NAME_STEM=utilization_low_limit \
+	  HIC_CHECK_ODB=$(abspath $(FINAL_ODB)) HIC_UTILIZATION_LIMIT=40.0 HIC_UTILIZATION_TOLERANCE=1.0; then \
+	  echo "utilization passed a 40% limit"; exit 1; \
+	fi; \
+	if ! grep -q "^utilization: FAIL, " $(CHECKS_WORK)/logs/ihp-sg13g2/hic/base/utilization_low_limit.log; then \
+	  echo "utilization stopped without a verdict"; exit 1; \
+	fi; \
+	echo "utilization refused a 40% limit, as it must"
+
+check-topmetal2:
+	$(PYTHON_EXE) scripts/topmetal2.py $(FINAL_GDS)
+
+# The bad layout holds eight TopMetal2 lines, of which exactly one pair breaks TM2.bR.
+check-topmetal2-fails:
+	@mkdir -p $(CHECKS_WORK)
+	$(PYTHON_EXE) tests/cases/topmetal2_bad.py $(CHECKS_WORK)/topmetal2_bad.gds
+	@if $(PYTHON_EXE) scripts/topmetal2.py $(CHECKS_WORK)/topmetal2_bad.gds > $(CHECKS_WORK)/topmetal2_bad.txt; then \
+	  cat $(CHECKS_WORK)/topmetal2_bad.txt; echo "topmetal2 passed the bad layout"; exit 1; \
+	fi; \
+	cat $(CHECKS_WORK)/topmetal2_bad.txt; \
+	if ! grep -qx "topmetal2: FAIL, TopMetal2 shapes 8, TM2.bR violations 1" $(CHECKS_WORK)/topmetal2_bad.txt; then \
+	  echo "topmetal2 did not find exactly the one TM2.bR violation"; exit 1; \
+	fi; \
+	echo "topmetal2 refused the bad layout with exactly one TM2.bR violation, as it must"
+
+# idle against sustained standard-cell power on the final netlist (typical corner)
+POWER_OUT ?= build/power
+POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
+POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+POWER_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+POWER_LIMIT ?= 15
+POWER_THREADS ?= 4
+POWER_ARGS = --netlist $(POWER_NETLIST) --odb $(POWER_ODB) --spef $(POWER_SPEF) --sdc $(POWER_SDC) \
+  --threads $(POWER_THREADS)
+
+.PHONY: idle-power idle-power-fails
+idle-power:
+	python3 scripts/idle_power.py $(POWER_ARGS) --out $(POWER_OUT) --limit $(POWER_LIMIT)
+
+# The bad case is idle activity written under the RTL testbench's hierarchy, which annotates no pin.
+idle-power-fails:
+	@mkdir -p $(POWER_OUT)
+	@if python3 scripts/idle_power.py $(POWER_ARGS) --out $(POWER_OUT)/bad_input --model $(POWER_OUT)/model \
+	  --idle-saif tests/cases/idle_power_bad.saif \
+	  $(if $(wildcard $(POWER_OUT)/workload/window.saif),--workload-saif $(POWER_OUT)/workload/window.saif) \
+	  > $(POWER_OUT)/bad_input.log 2>&1; then echo "idle_power passed activity that annotates no pin"; exit 1; \
+	elif grep -q "^FAIL idle annotation coverage" $(POWER_OUT)/bad_input.log; then \
+	  grep "^FAIL idle annotation coverage" $(POWER_OUT)/bad_input.log; \
+	  echo "idle_power refused the bad activity file, as it must"; \
+	else tail -n 3 $(POWER_OUT)/bad_input.log; echo "idle_power failed for another reason"; exit 1; fi
 
 # CI: the flow through placement, its reports, the early sign-off and the floorplan check
 .PHONY: ci-flow

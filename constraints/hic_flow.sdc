@@ -65,6 +65,13 @@ set_input_delay {*}$core_outside -max 0.0 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_false_path -hold -from $test_inputs
 
+# The gates that hold scan_out low in functional mode put scan_en on a path to every scan_out. Both ends are
+# static in each mode (case analysis in the mode constraints), so that path is not timed. The pclk flops' scan
+# enables get one pclk period, since the clk-to-pclk bound of 10 ns would count the enable's whole fanout tree
+# against the core clock's latency.
+set_false_path -from $test_inputs -to [get_ports scan_out*]
+set_max_delay 20.0 -from $test_inputs -to [get_clocks pclk]
+
 # resets
 # rst_n and presetn are asserted asynchronously and released through two-flop synchronizers, so they get a
 # bound on the way to the synchronizers and no hold check.

@@ -17,39 +17,33 @@ supply straps, which are also the block's supply pins.
 Outline
 -------
 
-The outline follows from the first synthesis of the full RTL at ``LANES = 1``, with Booth multipliers
-(``make synth``). Cell area is counted without ABC's buffers, which the floorplan stage removes, and scan
-replacement then turns every ``sg13g2_dfrbpq_1`` (48.99 um2) into an ``sg13g2_sdfrbpq_1`` (63.50 um2). The
-clock tree and timing repair are allowed 18% on top, and the core is sized so that cells and macros together
-fill 52% of it.
+The outline was fixed at RTL freeze from the area measured on the first complete layout (run
+``signoff_first``): 912,275 um2 of standard cells after the clock tree, hold repair and routing, and
+1,510,845 um2 of macros, the seven SRAMs of the table below. The specification asks for 52% utilization
+(cells and macros over the core) and a 1.4:1 rectangle. ``scripts/derive_outline.py`` searches the cell grid
+(0.48 um sites, 3.78 um rows) for the core that holds that area at 52% or a little less, with the core 10.08 um
+inside the die at the sides and 11.34 um at the top and bottom, which leaves room to reach the pins:
+
+    python3 scripts/derive_outline.py --cells 912274.88 --macros 1510844.81
 
 =================================================  ===================
 Figure                                             Value
 =================================================  ===================
-cells at synthesis, without ABC's buffers          42,594
-their area                                         644,760 um2
-flops replaced by scan flops                       5,952 (+86,394 um2)
-cell area after scan replacement                   731,155 um2
-with 18% for the clock tree and repair             862,763 um2
-macros, the seven SRAMs of the table below         1,510,845 um2
-core at 52% utilization                            4,564,630 um2
+cells and macros, measured                         2,423,120 um2
+core at 52% utilization                            4,659,846 um2
+core chosen, 5,337 sites by 482 rows               4,667,424 um2 (51.9%)
+die area                                           4,762,713 um2
 =================================================  ===================
-
-A 1.4:1 core of that area would be 2,528 by 1,806 um. The core is laid on the cell grid (0.48 um sites,
-3.78 um rows) and sits 10.08 um inside the die at the sides and 11.34 um at the top and bottom, which leaves
-room to reach the pins. Of the grid points near the target, 5,283 sites by 477 rows gives a die of exactly
-1.4:1 (to 0.002%) at a projected 51.9%:
 
 =====  ===================  ======================================
 Area   Size (um)            Corners (um)
 =====  ===================  ======================================
-die    2,556.00 x 1,825.74  (0, 0) and (2,556.00, 1,825.74)
-core   2,535.84 x 1,803.06  (10.08, 11.34) and (2,545.92, 1,814.40)
+die    2,581.92 x 1,844.64  (0, 0) and (2,581.92, 1,844.64)
+core   2,561.76 x 1,821.96  (10.08, 11.34) and (2,571.84, 1,833.30)
 =====  ===================  ======================================
 
-After placement the design fills 50.6% of the core (803,064 um2 of cells). Repair has already added
-buffers to the scan enable, reset and long nets, so most of the 18% is spent before the clock tree. The outline
-is fixed at RTL freeze from the area measured then.
+The die is 1.3997:1. The first layouts used a core sized from the synthesized area with 18% added for the
+clock tree and repair (2,556.00 x 1,825.74 um), which came out at 53.0%.
 
 Macro rows
 ----------
@@ -63,17 +57,17 @@ The scripts find each macro by its kit master and take the rings and banks in in
 ==================  ================================  ===========  ====================
 Instance            Macro                             Orientation  Lower left (um)
 ==================  ================================  ===========  ====================
-ring 0              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (10.08, 1,477.94)
-ring 1              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (854.88, 1,477.94)
-spectrum            RM_IHPSG13_1P_1024x32_c2_bm_bist  R0           (2,129.28, 1,477.94)
-snapshot            RM_IHPSG13_1P_64x64_c2_bm_bist    R0           (10.08, 1,213.58)
+ring 0              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (10.08, 1,496.84)
+ring 1              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (854.88, 1,496.84)
+spectrum            RM_IHPSG13_1P_1024x32_c2_bm_bist  R0           (2,155.20, 1,496.84)
+snapshot            RM_IHPSG13_1P_64x64_c2_bm_bist    R0           (10.08, 1,232.48)
 ring 2              RM_IHPSG13_1P_1024x64_c2_bm_bist  MX           (10.08, 11.34)
-working set bank 0  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,134.72, 11.34)
-working set bank 1  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,860.43, 11.34)
+working set bank 0  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,160.64, 11.34)
+working set bank 1  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,886.35, 11.34)
 ==================  ================================  ===========  ====================
 
-The south row needs 784.48 + 685.49 + 40 + 685.49 = 2,195.46 um of macro and channel, so the 2,535.84 um core
-leaves a 340 um window between ring 2 and bank 0. The north row leaves a 490 um window between ring 1 and the
+The south row needs 784.48 + 685.49 + 40 + 685.49 = 2,195.46 um of macro and channel, so the 2,561.76 um core
+leaves a 366 um window between ring 2 and bank 0. The north row leaves a 516 um window between ring 1 and the
 spectrum memory for the APB pins and the register file.
 
 Channels and keep-outs
@@ -95,12 +89,12 @@ the placed macros.
 =====  ===========================================================  ====================
 Edge   Ports                                                        Window (um)
 =====  ===========================================================  ====================
-west   ``sample_valid``, ``sample_ready``, ``sample_i``,              y 367.8 to 1,193.6
+west   ``sample_valid``, ``sample_ready``, ``sample_i``,              y 367.8 to 1,212.5
        ``sample_q``, ``symbol_start``
-east   ``bin_valid``, ``bin_ready``, ``bin_i``, ``bin_q``,           y 416.7 to 1,457.9
+east   ``bin_valid``, ``bin_ready``, ``bin_i``, ``bin_q``,           y 416.7 to 1,476.8
        ``bin_index``
-north  ``apb_*``                                                    x 1,659.4 to 2,109.3
-south  ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,       x 799.6 to 1,129.7
+north  ``apb_*``                                                    x 1,659.4 to 2,135.2
+south  ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,       x 799.6 to 1,155.6
        ``test_mode``, ``scan_in``, ``scan_out``
 =====  ===========================================================  ====================
 

@@ -94,9 +94,19 @@ Power
 
 The supply pins (VDD and VSS) are the block's TopMetal1 straps, which run vertically over the core and the
 macros. The SRAM array supply is connected to VDD inside the block. TopMetal2 belongs to the chip grid. The
-chip's TopMetal2 straps must run horizontally across the block and connect to every TopMetal1 strap they cross
-through TopVia2, at the pitch used for the IR-drop figure, given in the flow's power-grid settings. A wider
-pitch voids that figure.
+chip's TopMetal2 straps must run horizontally across the block and connect to every TopMetal1 strap of their
+net that they cross, through TopVia2. The block's IR-drop figure assumes the chip grid below, and a wider pitch
+voids it.
+
+=========  ============================  ==========================================
+Net        TopMetal2 strap centres        Feed points (crossings with TopMetal1)
+=========  ============================  ==========================================
+VDD        y = 45 um + n x 180 um         333, on 34 TopMetal1 straps
+VSS        y = 135 um + n x 180 um        342, on 35 TopMetal1 straps
+=========  ============================  ==========================================
+
+The y values count from the block's bottom edge. ``make ir-sources`` writes these points into
+``signoff/hic_sources.toml``, from which sign-off feeds the grid.
 
 The specification's static IR-drop limit is 2.5% of the supply on each rail, from the chip's supply to every
 cell. Because the drops of the chip grid and the block add, the limit is divided between the levels. The

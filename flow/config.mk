@@ -47,10 +47,11 @@ export HIC_CLOCK_GATE = sg13g2_slgcp_1
 export HIC_CLOCK_GATE_MIN_FLOPS = 4
 
 # floorplan
-# Outline 2,556.00 x 1,825.74 um (1.4:1), derived in the floorplan document: 5,283 sites by 477 rows of
-# core, 10.08 um (21 sites) inside the die on the sides and 11.34 um (three rows) at the top and bottom.
-export DIE_AREA = 0 0 2556.00 1825.74
-export CORE_AREA = 10.08 11.34 2545.92 1814.40
+# Outline 2,581.92 x 1,844.64 um (1.4:1), fixed at RTL freeze from the area measured in the run signoff_first
+# at 52% utilization (scripts/derive_outline.py, doc/floorplan.rst): 5,337 sites by 482 rows of core, 10.08 um
+# (21 sites) inside the die on the sides and 11.34 um (three rows) at the top and bottom.
+export DIE_AREA = 0 0 2581.92 1844.64
+export CORE_AREA = 10.08 11.34 2571.84 1833.30
 export MAKE_TRACKS = $(HIC_ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL = $(HIC_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(HIC_ROOT)/flow/macro_place.tcl
@@ -67,9 +68,10 @@ export PRE_IO_PLACEMENT_TCL = $(HIC_ROOT)/flow/pins.tcl
 
 # clock tree
 # Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster takes at most eight sinks and the
-# trunk from the south pin window gets a buffer every 100 um.
+# trunk from the south pin window gets a buffer every 300 um, which a buf_16 drives on the clock layers
+# with less delay than the shorter spacing gave (runs/cts_experiments.rst).
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 
 # repair after the tree
 # The port budgets follow the tree's mean arrival, so timing is repaired in our own hook once the SDC has been
@@ -91,6 +93,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = $(HIC_ROOT)/flow/fill.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# routed repair
+# The density fill step has no fill rules here, so its hook holds our repair on extracted parasitics. The
+# stage's own settings are cleared by then, so the hook gets copies under names of our own.
+export POST_DENSITY_FILL_TCL = $(HIC_ROOT)/flow/eco.tcl
+export HIC_ECO_HOLD_MARGIN = 0.05
+export HIC_FILL_CELLS = $(FILL_CELLS)
+export HIC_DONT_USE_CELLS = $(DONT_USE_CELLS)
 
 # runs
 export NUM_CORES = 8

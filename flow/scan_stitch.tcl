@@ -126,9 +126,17 @@ proc stitch { index flops } {
     set previous [output_net $flop]
   }
 
+  # Functional mode holds scan_out low, as the RTL does. Without the gate a chain's last flop would show at
+  # the port, and one without a reset is unknown after reset.
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+
   set tied [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  $scan_out connect $gated
   if { $tied != "NULL" } {
     remove_unloaded $tied
   }

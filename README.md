@@ -86,7 +86,7 @@ NumPy, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 The test command, which CI runs on every landing, is
 
-    signoff run signoff/hic.toml --only lock,design,bench,mutants --out build/signoff-test -j 8
+    signoff run signoff/hic.toml --only lock,design,bench,mutants,coverage --out build/signoff-test -j 8
 
 CI (`.ci/run`) then runs the flow through global placement, `signoff run --early` on the placed database and
 the floorplan and scan check. `make flow` runs the flow to GDS (about 33 minutes at 8 threads), and `make signoff` rebuilds from a clean
