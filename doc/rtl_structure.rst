@@ -11,6 +11,14 @@ inversion, canceller and the job sequencer). SRAMs, clock gates and synchronizer
 Every unit resets asynchronously on ``reset_n``, the core reset from ``hic_reset_sync``. Each unit instantiates
 its own root clock gate (``hic_clock_gate``) with a registered enable and ``scan_en`` on SCE.
 
+The ring, the snapshot and the spectrum memory are clocked by ``clk`` directly, and every register in them has a
+load enable that is low while the unit is quiet, which synthesis turns into a clock gate for each group of four
+or more flops. An SRAM output register loads only in the cycle after a read. This is exact because a kit SRAM
+changes DOUT only on a read. Control flops and read tags hold whenever no access or read tag is in flight, since
+they would load their present value then, and a read tag is used only while its valid bit is set. The SRAM clock
+pins stay on ``clk``, because the clock tree script moves them ahead of the registers along plain buffers to
+take hold off the delay cells at the macro inputs, and a gate at the pin would stop that.
+
 Front to back
 -------------
 

@@ -491,8 +491,11 @@ is lost.
 
 Clock gating sits near the root: one ``sg13g2_slgcp_1`` each for the equalizer lanes with the error unit and
 remodulator, the transform engine, the inversion, the canceller and the configuration registers, with per-unit
-gates below them. A gate's enable is registered and its SCE input is driven by ``scan_en``. When idle
-(configured, enabled, no samples) only the input stage, the sequencers and the ``pclk`` side are clocked.
+gates below them. A gate's enable is registered and its SCE input is driven by ``scan_en``. The ring, the
+snapshot and the spectrum memory have no root gate. Their registers load only while an access is in flight, and
+synthesis gates their clock by those load enables. When idle (configured, enabled, no samples) only the input
+stage, the sequencers, the gate enables, the bin output control and the ``pclk`` side are clocked, together with
+the SRAM clock pins.
 
 Ports
 -----

@@ -63,9 +63,7 @@ module hic_ring (
       a_word <= '0;
       b_macro <= '0;
       b_word <= '0;
-      load_finished <= 1'b0;
     end else begin
-      load_finished <= issue && pair == 10'd1023;
       if (load_start) begin
         loading <= 1'b1;
         host <= load_host;
@@ -82,9 +80,7 @@ module hic_ring (
         end
       end else if (issue) begin
         pair <= pair + 10'd1;
-        if (pair == 10'd1023) begin
-          loading <= 1'b0;
-        end
+        loading <= pair != 10'd1023;
         if (a_macro == 2'd2) begin
           a_macro <= '0;
           a_word <= a_word + 10'd1;
@@ -117,6 +113,15 @@ module hic_ring (
     end
   end
 
+  logic [2:0]  read_done;
+  logic [2:0]  tag_valid;
+  logic        ring_busy;
+
+  // The control flops below hold while the ring is quiet, so that synthesis gates their clock when idle. Every
+  // one of them would load its present value then, and the read tags are looked at only while tag_valid is set.
+  assign ring_busy = ring_write || loading || macro_enable != '0 || read_done != '0 || tag_valid != '0
+                     || protect_valid || ring_hold;
+
   for (genvar index = 0; index < 3; index++) begin : g_macro
     logic write_here;
     logic read_a;
@@ -131,10 +136,12 @@ module hic_ring (
         macro_enable[index] <= 1'b0;
         macro_write[index] <= 1'b0;
         macro_read[index] <= 1'b0;
-      end else begin
+        read_done[index] <= 1'b0;
+      end else if (ring_busy) begin
         macro_enable[index] <= write_here || read_a || read_b;
         macro_write[index] <= write_here;
         macro_read[index] <= read_a || read_b;
+        read_done[index] <= macro_read[index];
       end
     end
 
@@ -158,32 +165,38 @@ module hic_ring (
       .read_data  (macro_data[index])
     );
 
-    // The read arrives late in the cycle, so DOUT goes straight into a flop.
+    // The read arrives late in the cycle, so DOUT goes straight into a flop. DOUT changes only with a read, so
+    // loading it only in the cycle after one keeps the captured word exact.
     always_ff @(posedge clk) begin
-      captured[index] <= macro_data[index][55:0];
+      if (read_done[index]) begin
+        captured[index] <= macro_data[index][55:0];
+      end
     end
   end
 
   // read tags, aligned with the captured words
-  logic [2:0] tag_valid;
   logic [1:0] tag_a [3];
   logic [1:0] tag_b [3];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       tag_valid <= '0;
-    end else begin
+      load_finished <= 1'b0;
+    end else if (ring_busy) begin
       tag_valid <= {tag_valid[1:0], issue};
+      load_finished <= issue && pair == 10'd1023;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_a[0] <= a_macro;
-    tag_b[0] <= b_macro;
-    tag_a[1] <= tag_a[0];
-    tag_b[1] <= tag_b[0];
-    tag_a[2] <= tag_a[1];
-    tag_b[2] <= tag_b[1];
+    if (ring_busy) begin
+      tag_a[0] <= a_macro;
+      tag_b[0] <= b_macro;
+      tag_a[1] <= tag_a[0];
+      tag_b[1] <= tag_b[0];
+      tag_a[2] <= tag_a[1];
+      tag_b[2] <= tag_b[1];
+    end
   end
 
   // received samples enter as 16 * x, host samples as they are
@@ -213,7 +226,7 @@ module hic_ring (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_hold <= 1'b0;
-    end else begin
+    end else if (ring_busy) begin
       ring_hold <= protect_valid && near;
     end
   end

@@ -40,17 +40,17 @@ module hic_snapshot #(
     end
   end
 
+  // The ownership flops change only on an open, a release, or while the write half is owned, so they hold
+  // otherwise and synthesis gates their clock.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       owned <= '0;
       snapshot_half <= 1'b0;
       strobe_hold <= 1'b0;
-    end else begin
+    end else if (symbol_open || release_halves != '0 || owned[snapshot_half]) begin
       owned <= owned_next;
       strobe_hold <= &owned_next;
-      if (owned_next[snapshot_half]) begin
-        snapshot_half <= !snapshot_half;
-      end
+      snapshot_half <= snapshot_half ^ owned_next[snapshot_half];
     end
   end
 
@@ -94,9 +94,7 @@ module hic_snapshot #(
       half <= 1'b0;
       delay <= '0;
       pair <= '0;
-      tap_finished <= 1'b0;
     end else begin
-      tap_finished <= issue && pair == 10'd1023;
       if (tap_start) begin
         loading <= 1'b1;
         half <= tap_half;
@@ -104,9 +102,7 @@ module hic_snapshot #(
         pair <= '0;
       end else if (issue) begin
         pair <= pair + 10'd1;
-        if (pair == 10'd1023) begin
-          loading <= 1'b0;
-        end
+        loading <= pair != 10'd1023;
       end
     end
   end
@@ -119,16 +115,25 @@ module hic_snapshot #(
   logic [63:0] macro_write_data;
   logic [63:0] macro_data;
   logic [63:0] captured;
+  logic        read_done;
+  logic [2:0]  tag_valid;
+  logic        snapshot_busy;
+
+  // The control flops and read tags hold while the snapshot is quiet, so that synthesis gates their clock when
+  // idle. Every control flop would load its present value then, and a tag is looked at only with its tag_valid.
+  assign snapshot_busy = snapshot_write || loading || macro_enable || read_done || tag_valid != '0;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       macro_enable <= 1'b0;
       macro_write <= 1'b0;
       macro_read <= 1'b0;
-    end else begin
+      read_done <= 1'b0;
+    end else if (snapshot_busy) begin
       macro_enable <= snapshot_write || (issue && present);
       macro_write <= snapshot_write;
       macro_read <= issue && present;
+      read_done <= macro_read;
     end
   end
 
@@ -151,12 +156,14 @@ module hic_snapshot #(
     .read_data  (macro_data)
   );
 
+  // DOUT changes only with a read, so loading it only in the cycle after one keeps the captured word exact.
   always_ff @(posedge clk) begin
-    captured <= macro_data;
+    if (read_done) begin
+      captured <= macro_data;
+    end
   end
 
   // read tags, aligned with the captured word
-  logic [2:0] tag_valid;
   logic [2:0] tag_present;
   logic [2:0] tag_on_b;
   logic [2:0] tag_high;
@@ -164,15 +171,19 @@ module hic_snapshot #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       tag_valid <= '0;
-    end else begin
+      tap_finished <= 1'b0;
+    end else if (snapshot_busy) begin
       tag_valid <= {tag_valid[1:0], issue};
+      tap_finished <= issue && pair == 10'd1023;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_present <= {tag_present[1:0], present};
-    tag_on_b <= {tag_on_b[1:0], on_b};
-    tag_high <= {tag_high[1:0], tap_high};
+    if (snapshot_busy) begin
+      tag_present <= {tag_present[1:0], present};
+      tag_on_b <= {tag_on_b[1:0], on_b};
+      tag_high <= {tag_high[1:0], tap_high};
+    end
   end
 
   // load pair

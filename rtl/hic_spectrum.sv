@@ -63,14 +63,6 @@ module hic_spectrum (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      held_valid <= 1'b0;
-    end else begin
-      held_valid <= (held_valid && (take_a || take_b)) || (take_a && take_b);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (held_valid && take_a) begin
       held_word <= sideband_word(bin_number_a);
@@ -90,19 +82,26 @@ module hic_spectrum (
   logic [9:0]  macro_address;
   logic [31:0] macro_write_data;
   logic [31:0] macro_data;
+  logic        read_done;
 
   assign write = bin_write || inversion_write;
   assign read = inversion_read || canceller_read;
 
+  // The control flops hold while no access is in flight, so that synthesis gates their clock when idle. Each
+  // would load its present value then, because a held bin counts as a write.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      held_valid <= 1'b0;
       macro_enable <= 1'b0;
       macro_write <= 1'b0;
       macro_read <= 1'b0;
-    end else begin
+      read_done <= 1'b0;
+    end else if (write || read || macro_enable || read_done) begin
+      held_valid <= (held_valid && (take_a || take_b)) || (take_a && take_b);
       macro_enable <= write || read;
       macro_write <= write;
       macro_read <= read && !write;
+      read_done <= macro_read;
     end
   end
 
@@ -130,8 +129,11 @@ module hic_spectrum (
     .read_data  (macro_data)
   );
 
+  // DOUT changes only with a read, so loading it only in the cycle after one keeps read_data exact.
   always_ff @(posedge clk) begin
-    read_data <= macro_data;
+    if (read_done) begin
+      read_data <= macro_data;
+    end
   end
 
   // one access a cycle
