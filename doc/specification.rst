@@ -11,6 +11,10 @@ asynchronous 50 MHz APB clock ``pclk``.
 This document is the contract for the reference model, the RTL and the testbench. Every arithmetic step below is
 bit-exact. Where a figure was first estimated in the plan, it is derived again here.
 
+The RTL is frozen at commit ``5517185``. The outline was fixed from the area measured then (see the floorplan
+document). A later RTL change needs a reason from a report, a review finding or a failing test, written in
+its commit.
+
 Notation
 --------
 

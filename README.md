@@ -13,6 +13,12 @@ SRAMs, a 100 MHz core clock and a 50 MHz APB clock.
 The picture shows the routed design of run `route_first`: ring buffers and the spectrum memory along the north
 edge, ring 2 and the two working-set banks along the south edge, the snapshot memory in the west interior.
 
+## RTL freeze
+
+The RTL is frozen at commit `5517185`, and the outline was fixed from the area measured then
+(2,581.92 x 1,844.64 um, 4,762,713 um2, `doc/floorplan.rst`). A later RTL change needs a reason from a report,
+a review finding or a failing test, written in its commit.
+
 ## Targets and results
 
 The figures come from the runs named in the last column (records in `runs/`), made on the RTL and flow of
