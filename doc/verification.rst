@@ -32,22 +32,22 @@ Run                                What it shows
 ``+test=reset_in_transfer``        ``rst_n`` and then ``presetn`` in each ``pclk`` cycle of a read and a write (R7, C3)
 =================================  ============================================================================
 
-Figures from ``signoff run signoff/hic.toml --only lock,design,bench,mutants,coverage`` at the commit that
-added the METRIC check: all twelve runs pass in about 17 s of simulation, ``symbol_cycles`` 69,120 and
-``latency_cycles`` 23,827. Mutants: 27 of 30 caught over all modules and 19 of 20 in control logic. Coverage:
-96.9% of lines and 95.1% of branches.
+Figures from ``signoff run signoff/hic.toml --only lock,design,bench,mutants,coverage`` at the frozen RTL
+(commit ``5517185``): all twelve runs pass, ``symbol_cycles`` 69,120 and ``latency_cycles`` 23,827. Mutants:
+27 of 30 caught over all modules and 20 of 20 in control logic. Coverage: 96.9% of lines and 95.1% of
+branches. CI runs the same command on every landing.
 
 Surviving mutants
 -----------------
 
-None of the four survivors changes a port, so no testbench can catch them.
+None of the three survivors changes a port, so no testbench can catch them.
 
 =====================================================  ========================================================
 Mutant                                                 Why no port shows it
 =====================================================  ========================================================
 ``hic_input``: ``slot_member`` stuck at 1              The metric sum is reloaded by a symbol's first sample and
                                                        read at its last, and every sample between belongs to
-``hic_error``: ``member`` stuck at 1 (metric)          the symbol, so the condition never changes a value.
+                                                       the symbol, so the condition never changes a value.
 ``u_back.inversion_enable`` stuck at 1 at the gate     The inversion is clocked while idle. Its registers only
                                                        change while it runs, so only power changes.
 ``u_back.inversion_enable`` never reset                The enable reloads from a signal that is low during
@@ -84,5 +84,30 @@ Known gaps
 - The channel estimate over the sideband bins follows SPIKE_VALUE rather than the channel (review finding C6),
   so suppression depends on the host level and is capped by strong echoes. The model's suppression run gives
   the figures.
-- Gate-level simulation, the scan shift through every chain and the four-state check of control outputs on the
-  final netlist are not run yet.
+- The idle power check measures the gates' effect, but it runs on the layout, not in the mutant draw, so the
+  inversion gate's survivors stay.
+
+Netlist checks of our own
+-------------------------
+
+Sign-off simulates the bench on the synthesized and the final netlist. Three checks that it does not make run
+on the final netlist from ``make signoff``, and each is seen to fail on a bad input from ``tests/cases/``:
+
+==============================  ==============================================================================
+Check                           What it shows
+==============================  ==============================================================================
+``make scan-shift``             In shift mode at 40 ns, a marker and an 840-bit pattern pass through all eight
+                                chains at once, and each chain's length equals the flow's scan report.
+``make four-state``             Icarus, four-state, from every flop and SRAM output unknown: after both resets
+                                for 80 ns no control output (``sample_ready``, ``bin_valid``, ``apb_ready``,
+                                ``apb_slverr``, ``apb_rdata``, ``scan_out``) is unknown, for 256 idle cycles.
+``make idle-power``             The bench's idle and workload runs on the final netlist (Verilator), activity
+                                over 10,000 idle cycles and two steady symbols, typical corner with sign-off's
+                                parasitics: idle standard-cell power against 15% of the workload's.
+==============================  ==============================================================================
+
+The two Icarus runs give every flop a 100 ps clock-to-output delay in a copy of the kit's cell models, made in
+the work folder, because with zero delay Icarus passes a new value on behind the clock tree within the same
+edge. The Verilator build for the power runs replaces the kit's flop primitive with an equivalent two-state
+flop, which ran 60 times faster and bit-exact. These are functional checks, and shift-mode timing is left to
+sign-off.

@@ -17,10 +17,12 @@ buffer every 600 um                                         2.918   3.336   3.85
 300 um, ``-no_insertion_delay``                             1.706   3.018   3.760   2.054   2.077 / 1.071
 300 um, the five unit gates moved next to the clock pin     2.795   3.175   3.825   1.030   1.938 / 0.441
 300 um, inner delay buffers as ``sg13g2_buf_8``             2.744   3.140   3.786   1.042   \-
+300 um, buffer list ``sg13g2_buf_8 sg13g2_buf_16``           2.762   3.157   3.801   1.039   1.950 / 0.468
 ==========================================================  ======  ======  ======  ======  ===============
 
 The 300 um distance is now in ``flow/config.mk``. It saved 0.63 ns of mean arrival and 343 buffers, and a
-longer distance gave nothing more.
+longer distance gave nothing more. The last row was built on the placement of the next run (``signoff_second``
+before its RTL change), and the builder still chose ``sg13g2_buf_16`` for every tree and delay buffer.
 
 Why the tree stays deep
 -----------------------

@@ -15,15 +15,15 @@ for case in workload strobes config reset; do
   python3 tests/unit/back_vectors.py --case tests/cases/$case --output "$out/vectors/$case"
 done
 for case in stall drops; do
-  python3 tests/unit/back_vectors.py --make $case --case "$out/cases/$case" --output "$out/vectors/$case"
+  python3 tests/unit/back_vectors.py --make $case --lanes 1 --case "$out/cases/$case" --output "$out/vectors/$case"
 done
-for lanes in 1 3; do
+for lanes in 2 3; do
   python3 tests/unit/back_vectors.py --make workload --lanes $lanes --case "$out/cases$lanes/workload" \
     --output "$out/vectors/lanes$lanes"
 done
 
 # builds
-for lanes in 2 1 3; do
+for lanes in 1 2 3; do
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -GLANES=$lanes \
     --top-module hic_back_tb -Mdir "$out/obj$lanes" -o hic_back_tb \
     rtl/hic_back.sv rtl/hic_sequencer.sv rtl/hic_ring.sv rtl/hic_snapshot.sv rtl/hic_spectrum.sv \
@@ -45,17 +45,17 @@ run() {
   grep -q "^BENCH PASS" "$out/$name.log" || status=1
 }
 
-run workload 2 +vectors=$out/vectors/workload +ready=high
-run workload_drop 2 +vectors=$out/vectors/workload +ready=drop +seed=3
-run workload_single 2 +vectors=$out/vectors/workload +ready=single
-run workload_real 2 +vectors=$out/vectors/workload +rate=real +ready=drop +seed=5
-run strobes 2 +vectors=$out/vectors/strobes +ready=drop +seed=7 +open_late
-run config 2 +vectors=$out/vectors/config +ready=high +open_late
-run reset 2 +vectors=$out/vectors/reset +ready=drop +seed=11
-run stall 2 +vectors=$out/vectors/stall +ready=stall
-run drops 2 +vectors=$out/vectors/drops +ready=high
-run drops_late 2 +vectors=$out/vectors/drops +ready=single +open_late
-run lanes1 1 +vectors=$out/vectors/lanes1 +ready=drop +seed=13
+run workload 1 +vectors=$out/vectors/workload +ready=high
+run workload_drop 1 +vectors=$out/vectors/workload +ready=drop +seed=3
+run workload_single 1 +vectors=$out/vectors/workload +ready=single
+run workload_real 1 +vectors=$out/vectors/workload +rate=real +ready=drop +seed=5
+run strobes 1 +vectors=$out/vectors/strobes +ready=drop +seed=7 +open_late
+run config 1 +vectors=$out/vectors/config +ready=high +open_late
+run reset 1 +vectors=$out/vectors/reset +ready=drop +seed=11
+run stall 1 +vectors=$out/vectors/stall +ready=stall
+run drops 1 +vectors=$out/vectors/drops +ready=high
+run drops_late 1 +vectors=$out/vectors/drops +ready=single +open_late
+run lanes2 2 +vectors=$out/vectors/lanes2 +ready=drop +seed=13
 run lanes3 3 +vectors=$out/vectors/lanes3 +ready=high
 grep -h "^FIGURE" "$out/workload.log"
 exit $status
