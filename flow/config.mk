@@ -79,6 +79,9 @@ export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HIC_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
+# Sign-off times the slow corner with 12% more wire capacitance than the placement estimate, and the tap loop
+# then lost 0.5 ns, so setup is repaired here with that much to spare.
+export SETUP_SLACK_MARGIN = 0.4
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(HIC_ROOT)/flow/global_route.tcl
