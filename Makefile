@@ -178,10 +178,14 @@ check-layout-fails: check-clock-tree-fails check-utilization-fails check-topmeta
 CLOCK_RUNS = slow-func slow-shift typ-func typ-shift fast-func fast-shift
 CLOCK_REPORTS = $(foreach run,$(CLOCK_RUNS),$(CHECKS_WORK)/clock_tree/$(run).txt)
 check-clock-tree: $(addprefix check-clock-tree-,$(CLOCK_RUNS))
-	@tail -qn1 $(CLOCK_REPORTS) > $(CHECKS_WORK)/clock_tree/summary.txt
-	@cat $(CHECKS_WORK)/clock_tree/summary.txt
-	@if grep -qv ": PASS, " $(CHECKS_WORK)/clock_tree/summary.txt; then echo "clock_tree: FAIL"; exit 1; fi
-	@echo "clock_tree: PASS at every corner and mode"
+	@status=0; \
+	for report in $(CLOCK_REPORTS); do \
+	  if [ ! -s $$report ]; then echo "clock_tree: no report $$report"; status=1; continue; fi; \
+	  tail -n1 $$report; \
+	  tail -n1 $$report | grep -q ": PASS, " || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "clock_tree: FAIL"; exit 1; fi; \
+	echo "clock_tree: PASS at every corner and mode"
 
 check-clock-tree-%: CLOCK_CORNER = $(word 1,$(subst -, ,$*))
 check-clock-tree-%: CLOCK_MODE = $(word 2,$(subst -, ,$*))

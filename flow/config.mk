@@ -101,7 +101,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The density fill step has no fill rules here, so its hook holds our repair on extracted parasitics. The
 # stage's own settings are cleared by then, so the hook gets copies under names of our own.
 export POST_DENSITY_FILL_TCL = $(HIC_ROOT)/flow/eco.tcl
-export HIC_ECO_SETUP_MARGIN = 0.05
+export HIC_ECO_SETUP_MARGIN = 0.1
 export HIC_ECO_HOLD_MARGIN = 0.05
 export HIC_FILL_CELLS = $(FILL_CELLS)
 export HIC_DONT_USE_CELLS = $(DONT_USE_CELLS)

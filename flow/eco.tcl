@@ -53,11 +53,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Hold cells have slow outputs, so slew and load are repaired again after them.
+# Hold cells have slow outputs, so slew and load are repaired again after them. The nets that the repair
+# made have no extracted parasitics, and without an estimate the resizer would take them as wire-load models
+# (EST-0027) and miss the long ones to the SRAM pins, so that pass runs on placement estimates.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup_margin $::env(HIC_ECO_SETUP_MARGIN) -hold_margin $::env(HIC_ECO_HOLD_MARGIN) \
   -repair_tns 100 -verbose
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 set touched {}
