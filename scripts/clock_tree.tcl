@@ -98,17 +98,27 @@ proc all_trees {} {
 }
 
 # A clock net without extracted parasitics would be timed with no wire at all. The tree builder's dummy
-# loads drive nothing and are passed over.
+# loads drive nothing and are passed over, and so are buffers left with no load, which are counted.
 set trees [all_trees]
+set unloaded {}
 dict for {clock tree} $trees {
   dict for {name pin} $tree {
     if { [get_property $pin direction] eq "input" && ![$pin is_top_level_port] || [driven_net $pin] eq "NULL" } {
+      continue
+    }
+    if { [llength [get_pins -quiet -of_objects [driven_net $pin] -filter "direction == input"]] == 0
+         && ![$pin is_top_level_port] } {
+      lappend unloaded $name
       continue
     }
     if { ![sta::parasitics_annotated $pin [sta::cmd_scene]] } {
       error "the $clock tree net driven by $name has no parasitics in $::env(HIC_CLOCK_SPEF)"
     }
   }
+}
+
+if { [llength $unloaded] } {
+  say "[llength $unloaded] clock buffers drive nothing, for example [lindex $unloaded 0]"
 }
 
 if { [info exists ::env(HIC_CHECK_DAMAGE)] && $::env(HIC_CHECK_DAMAGE) ne "" } {
