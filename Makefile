@@ -101,6 +101,7 @@ OWN_CHECKS_FAILS = check-layout-fails scan-shift-fails four-state-fails idle-pow
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

@@ -101,8 +101,8 @@ voids it.
 =========  ============================  ==========================================
 Net        TopMetal2 strap centres        Feed points (crossings with TopMetal1)
 =========  ============================  ==========================================
-VDD        y = 45 um + n x 180 um         333, on 34 TopMetal1 straps
-VSS        y = 135 um + n x 180 um        342, on 35 TopMetal1 straps
+VDD        y = 45 um + n x 180 um         340, on 34 TopMetal1 straps
+VSS        y = 135 um + n x 180 um        344, on 36 TopMetal1 straps
 =========  ============================  ==========================================
 
 The y values count from the block's bottom edge. ``make ir-sources`` writes these points into
