@@ -94,8 +94,9 @@ ir-sources:
 # The flow runs from whatever is missing in build/flow, so a clean checkout is built from synthesis to GDS.
 # Every check runs even after one fails, and the target fails at the end if any did.
 SIGNOFF_OUT ?= build/signoff/hic-full
-OWN_CHECKS = check-layout scan-shift four-state idle-power
-OWN_CHECKS_FAILS = check-layout-fails scan-shift-fails four-state-fails idle-power-fails
+OWN_CHECKS = check-clock-tree check-utilization check-topmetal2 scan-shift four-state idle-power
+OWN_CHECKS_FAILS = check-clock-tree-fails check-utilization-fails check-topmetal2-fails scan-shift-fails four-state-fails \
+  idle-power-fails
 
 .PHONY: signoff own-checks
 signoff: final

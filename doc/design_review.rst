@@ -29,7 +29,8 @@ yet or has not passed.
        block). Outputs come from flops, inputs reach a flop through at most their enable logic.
      - bench backpressure (random ``bin_ready`` with single-cycle drops, 382 bins a symbol in order), port
        timing at sign-off
-     - bench passes, port timing open
+     - bench passes, port budgets met at sign-off; two bin output registers sit 0.51 ns from the clock mean
+       against 0.5 ns (run ``signoff_eco``), open
    * - R2
      - In the last stage butterfly ``b`` writes bins ``k`` and ``k + 1024``. For ``k`` = 478 to 546 both are
        sideband bins, so 69 cycles need two writes to the single-port spectrum memory.
@@ -98,7 +99,8 @@ yet or has not passed.
      - Macro clock pins up to 0.3 ns early within the skew limit, one delay cell for each DIN and ADDR pin
        budgeted at the pin rows, read path corrected to 1.26 ns of margin.
      - hold at sign-off (slow and fast, both modes), clock-tree report of macro offset and skew
-     - open
+     - macro pins 0.1 to 0.3 ns ahead (``flow/macro_clock.tcl``), hold repaired on the routed layout; two
+       bank address inputs miss by 0.015 ns at fast (``runs/signoff_freeze.rst``), open
    * - R10
      - Tap loop with scan flops: 8.56 ns of logic. Read mux, add and saturation (7.5 ns), the leak shifter
        (0.84 ns) and a write mux (0.21 ns) leave 0.01 ns for wire.
@@ -106,7 +108,7 @@ yet or has not passed.
      - Leak as a registered one-hot select, a clock gate for each tap in place of the write mux, one lane
        synthesized at the slow corner first.
      - ``runs/lane_synthesis.rst``, setup at sign-off (slow)
-     - synthesis and placement pass, sign-off open
+     - setup met at sign-off on the frozen layout (run ``signoff_eco``), with 0.4 ns kept after the tree
    * - C1
      - The tap job halves in all 11 stages. A spike of 32,767 gives 16 in every bin, so the equalizer response
        keeps about four significant bits. The echo taps of a two-path channel fall below one bit and the

@@ -314,6 +314,13 @@ proc reaches_port { net port } {
         return 1
       }
     }
+    # the gate that holds scan_out low in functional mode
+    if { [$iterm isInputSignal] && [master_of $inst] eq "sg13g2_and2_1"
+         && [string match scan_out_gate_* [$inst getName]] } {
+      if { [reaches_port [[$inst findITerm X] getNet] $port] } {
+        return 1
+      }
+    }
   }
   return 0
 }
