@@ -14,9 +14,13 @@ Run                  Stage reached               WNS (ns)    TNS (ns)   Hold (ns
 ``place_booth``      detailed placement          +0.282      0          -0.683      \-        \-     803,064
 ``route_first``      GDS                         +0.320      0          +0.050      0         0      912,275
 ``signoff_first``    sign-off                    +0.017      0          -0.333      0         0      912,275
+``eco_first``        sign-off without DRC        -0.184      -12.63     met         0         \-     \-
+``route_freeze``     sign-off, stopped           -0.016      -0.016     -0.033      0         \-     \-
+``signoff_freeze``   sign-off                    -0.003      -0.003     +0.003      0         0      901,641
+``signoff_eco``      sign-off                    +0.012      0          -0.015      0         0      902,138
 ===================  ==========================  ==========  =========  ==========  ========  =====  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there.
 The ``route_first`` figures are the flow's own: setup on the extracted layout, hold after the repair that
 follows the clock tree (placement parasitics), and DRC as the router's violation count. The ``signoff_first``
-figures are sign-off's, with maximum RC and derates, and its DRC count is the kit deck's.
+and later sign-off figures are sign-off's, with maximum RC and derates, and its DRC count is the kit deck's.

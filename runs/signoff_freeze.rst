@@ -56,3 +56,33 @@ Other findings
   every output, clock, reset and macro input is proved equal. The cause lies in synthesis and is not traced.
 - Seven delay buffers of the clock tree drive nothing: moving an SRAM clock pin up its chain leaves the lower
   buffers without a load. They are harmless for timing and cost a little power.
+
+Result of ``signoff_eco``
+-------------------------
+
+``signoff run signoff/hic.toml -j 6 --record`` took 46 minutes, most of it in the kit's DRC deck. It ended SIGNOFF
+FAIL, but the only failures beyond those now in ``signoff/pending`` were rows of the old list that no longer
+fail (unread inputs, antennas, parasitics, slew, capacitance, fanout, the record), and those rows are removed.
+
+=========  ================  ===========  ==============================
+Mode       Corner            Setup WNS    Hold WNS
+=========  ================  ===========  ==============================
+func       slow_1p08V_125C   +0.012 ns    +0.086 ns
+func       typ_1p20V_25C     +3.621 ns    +0.054 ns
+func       fast_1p32V_m40C   +4.220 ns    -0.015 ns (2 endpoints)
+shift      slow_1p08V_125C   +4.845 ns    +0.086 ns
+shift      typ_1p20V_25C     +7.009 ns    +0.054 ns
+shift      fast_1p32V_m40C   +8.218 ns    -0.015 ns (2 endpoints)
+=========  ================  ===========  ==============================
+
+DRC 0 markers with the main and extra rules, LVS passes, routing clean, no antenna, slew, capacitance or
+fanout violation, IR drop 0.04% (0.48 mV) fed at 340 VDD and 344 VSS points where the chip's TopMetal2 straps
+cross, utilization 51.7%, 902,138 um2 of cells, power 24.12 mW on the workload (10.22 mW clock). The two hold
+misses are bank 0 address inputs, which the routed repair had left at +0.05 ns on its own extraction before
+the detailed route that follows it. The port skew (0.514 ns) and the RTL comparison (61 registers) stay open.
+
+The own checks on this layout (``make own-checks``): scan shift through all eight chains and the four-state
+reset pass, utilization 51.70% and TopMetal2 (no shape) pass, and every bad input is refused. The clock tree
+misses at slow (insertion 3.365 ns, skew 1.066 ns) and typical (2.124 ns, 0.651 ns) and meets at fast (1.485 ns,
+0.477 ns). Idle power is 6.11 mW against 24.73 mW, 24.7% against 15%, down from 33.9% before the ring, snapshot
+and spectrum registers were gated. 4.29 mW of the idle figure are the 197 clock buffers of the ungated clk tree.

@@ -10,7 +10,7 @@ SRAMs, a 100 MHz core clock and a 50 MHz APB clock.
 
 ![Routed block: SRAM rows along the north and south edges, TopMetal1 straps, logic in the central band](doc/images/hic_routed.png)
 
-The picture shows the routed design of run `route_first`: ring buffers and the spectrum memory along the north
+The picture shows the routed design of run `signoff_eco`: ring buffers and the spectrum memory along the north
 edge, ring 2 and the two working-set banks along the south edge, the snapshot memory in the west interior.
 
 ## RTL freeze
@@ -21,65 +21,69 @@ a review finding or a failing test, written in its commit.
 
 ## Targets and results
 
-The figures come from the runs named in the last column (records in `runs/`), made on the RTL and flow of
-commit `5cffa63` with the clock-tree hooks as they stood before commit `f2a5bb0`. The block is
-**not signed off**: the first full `signoff run` (run `signoff_first`) ended SIGNOFF FAIL, and every item that
-failed is listed in `signoff/pending` with its figure. A run after the last hook change (SRAM clock pins moved
-up the tree and a design repair after the tree, in `flow/post_cts.tcl`) has not been made.
+The figures come from run `signoff_eco` (records in `runs/`): the frozen RTL with the flow of commit `1fd41d6`,
+whose later commits change only the clock check, the IR feed points and documents. Sign-off is `signoff run
+signoff/hic.toml` and the project's own checks are `make own-checks`. The block is **not signed off**: the run
+ended SIGNOFF FAIL, but only on rows of the pending list that no longer fail (those rows are removed now). Every
+item that still fails is listed in `signoff/pending` with its figure, so the same layout should end SIGNOFF OPEN;
+that has not been run.
 
-| Target (the specification's) | Limit | Measured | Run |
+| Target (the specification's) | Limit | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, max RC, 5% OCV, 3% uncertainty) | 10 ns, slack >= 0 | +0.017 ns WNS, 0 TNS | `signoff_first` |
-| Setup at fast, and in shift mode (40 ns) | slack >= 0 | +4.30 ns fast; +4.81 ns shift at slow | `signoff_first` |
-| Hold, slow / typical / fast, both modes | slack >= 0 | -0.333 / -0.230 / -0.197 ns (SRAM inputs mostly) | `signoff_first` |
+| Core clock, setup at slow (1.08 V, 125 C, max RC, 5% OCV, 3% uncertainty) | 10 ns, slack >= 0 | +0.012 ns WNS, 0 TNS | sign-off |
+| Setup at typical and fast, and in shift mode (40 ns) | slack >= 0 | +3.62 ns typical, +4.22 ns fast; shift +4.84 ns at slow | sign-off |
+| Hold, slow / typical / fast, both modes | slack >= 0 | +0.086 / +0.054 / -0.015 ns (2 endpoints, bank 0 `A_ADDR`) in both modes | sign-off |
 | Symbol throughput | 69,120 cycles | 69,120 cycles | bench `workload` |
 | Latency, last sample to last bin | 30,000 cycles | 23,827 cycles | bench `workload` |
-| Bit-exact against the model | every bin | every bin and METRIC of 12 runs | `signoff --only bench` |
-| Cells at synthesis | about 31,000 (ceiling 62,000) | 42,594 flat at `LANES = 1` (45,641 by unit) | `unit_count` |
-| Outline and utilization | 1.4:1, 52% | 2,556.00 x 1,825.74 um, 53.0% routed | `signoff_first` |
-| Clock insertion and skew at slow | 2.7 ns, 0.6 ns | 3.42 ns mean arrival, 1.03 ns skew | `signoff_first` |
-| Static IR drop (fed over all TopMetal1 straps) | 2.5% per rail | 0.04% | `signoff_first` |
-| DRC (kit deck, main and extra rules) and LVS | clean, no waiver | 0 markers; LVS passes | `signoff_first` |
-| Antennas | none | 15 nets (worst ratio 333.7) | `signoff_first` |
-| Power on the sustained workload | recorded | 28.97 mW (13.86 mW clock) | `signoff_first` |
-| Idle standard-cell power | 15% of full load | not yet measured | |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 95% | `signoff --only mutants` |
-| Coverage | 90% lines and branches | 96.9%, 95.1% | `signoff --only coverage` |
+| Bit-exact against the model | every bin | every bin and METRIC of 12 runs, RTL and both netlists | sign-off `bench`, `gatesim` |
+| Cells at synthesis | about 31,000 (ceiling 62,000) | 42,503 logic cells flat at `LANES = 1` | sign-off `size` |
+| Outline and utilization | 1.4:1, 52% | 2,581.92 x 1,844.64 um (4,762,713 um2), 51.7% | `make check-utilization` |
+| Clock insertion and skew, every corner and mode | 2.7 ns, 0.6 ns | 3.37 / 2.12 / 1.49 ns and 1.07 / 0.65 / 0.48 ns at slow / typ / fast | `make check-clock-tree` |
+| Static IR drop, fed at the chip's TopMetal2 crossings (180 um) | 2.5% per rail | 0.04% (0.48 mV), fed at 340 VDD and 344 VSS points | sign-off `ir` |
+| DRC (kit deck, main and extra rules) and LVS | clean, no waiver | 0 markers; LVS passes | sign-off |
+| Antennas, slew, capacitance, fanout | none | none over the limits | sign-off |
+| Power on the sustained workload | recorded | 24.12 mW (10.22 mW clock) | sign-off `power` |
+| Idle standard-cell power | 15% of full load | 6.11 mW against 24.73 mW, 24.7% | `make idle-power` |
+| TopMetal2 shapes, TM2.bR | none | 0 shapes | `make check-topmetal2` |
+| Scan shift through all eight chains | every chain | passes (73, 6 x 841 and 838 flops) | `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | none unknown | `make four-state` |
+| RTL against the final netlist | every register | 61 of 6,034 registers differ, every output proved equal | sign-off `rtl` |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 100% | sign-off `mutants` |
+| Coverage | 90% lines and branches | 96.9%, 95.1% | sign-off `coverage` |
 | Host suppression over the sideband bins (model) | none set | 13.4 dB, 14.1 dB after 600 symbols | `model/suppression.py` |
 
 ## Status
 
-Closed: the specification, the interface, verification and review documents, the bit-exact model, the full
-RTL at `LANES = 1`, the top-level testbench (all twelve runs bit-exact, METRIC exact), mutants and coverage above
-their bars, constraints for the `func` and `shift` modes, and one build from synthesis to GDS on our own
-floorplan, power grid, scan chains and clock tree, with routing, DRC and LVS clean and setup met at every
-corner in both modes.
+Closed: the specification and documents, the bit-exact model, the full RTL at `LANES = 1` frozen, the testbench,
+mutants and coverage (both in CI), constraints for the `func` and `shift` modes, and the build from synthesis to
+GDS on our own floorplan, power grid, scan chains and clock tree with a scripted routed repair. Routing, DRC,
+LVS, antennas, electrical limits, crossings, equivalence and the gate-level bench pass, setup is met at every
+corner in both modes, and the own scan, four-state, utilization and TopMetal2 checks pass.
 
 Open (each with its figure in `signoff/pending`):
-- hold at the SRAM inputs and a few register paths (review finding R9), slew and capacitance at a few SRAM
-  pins, one clock-gate root over the fanout limit, 15 antenna nets, one net without parasitics, and the RTL
-  comparison of 243 registers;
-- the clock tree misses the insertion and skew targets, because every register sits behind two nested clock
-  gates;
-- the cell count is 47% over the planned 31,000 (review finding R8): a lane and the host-band prefilter came
-  out larger than planned;
-- the channel estimate over the sideband bins follows SPIKE_VALUE rather than the channel, so suppression
-  depends on the host level and strong echoes cap it (review finding C6);
-- own scripts for scan shift, four-state reset, clock insertion and skew, idle power and the TopMetal2 rule;
-- RTL freeze and the outline as a locked goal.
+- hold misses by 0.015 ns on two bank address inputs at the fast corner, after the reroute that follows the
+  routed repair;
+- two bin output port registers sit 0.51 ns from the clock mean, against 0.5 ns;
+- the RTL comparison fails on 61 registers whose next states synthesis restructured, with every output proved
+  equal;
+- the clock tree misses insertion and skew at the slow and typical corners, because every register sits behind
+  two nested clock gates and the tree builder pads the shallower branches (`runs/clock_tree_experiments.rst`);
+- idle power is 24.7% of the workload against 15%, most of it the ungated part of the clock tree;
+- the cell count is over the planned 31,000 (review finding R8), and the channel estimate follows SPIKE_VALUE
+  rather than the channel (review finding C6).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `hic.sv` is the top |
-| `tb/` | the self-checking top-level testbench and the behavioural clock-gate model for own simulations |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan, four-state and power checks |
 | `model/` | the bit-exact reference model, the case generator, the suppression run and model checks |
-| `tests/cases/` | stimulus and expected bins written by `model/make_cases.py` |
+| `tests/cases/` | stimulus and expected bins written by `model/make_cases.py`, and the bad inputs of the own checks |
 | `tests/unit/` | unit testbenches of the front, back, engine, prefilter and APB handshake |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own SDC |
-| `flow/` | the ORFS configuration and its Tcl hooks: synthesis, floorplan, pins, power grid, scan |
-| `scripts/` | own checks (floorplan and scan targets, flow reports) and report scripts |
+| `flow/` | the ORFS configuration and its Tcl hooks: synthesis, floorplan, pins, power grid, scan, clock tree, routed repair |
+| `scripts/` | own checks (floorplan, clock tree, utilization, TopMetal2, scan shift, four-state, idle power), outline and IR feed points |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, floorplan, RTL structure, design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -95,5 +99,7 @@ The test command, which CI runs on every landing, is
     signoff run signoff/hic.toml --only lock,design,bench,mutants,coverage --out build/signoff-test -j 8
 
 CI (`.ci/run`) then runs the flow through global placement, `signoff run --early` on the placed database and
-the floorplan and scan check. `make flow` runs the flow to GDS (about 33 minutes at 8 threads), and `make signoff` rebuilds from a clean
-checkout and runs the whole sign-off (about 50 minutes more).
+the floorplan and scan check. `make flow` runs the flow to GDS (about 72 minutes at 8 threads, 35 of them in the
+routed repair). `make signoff` rebuilds from a clean checkout, writes the IR feed points, runs the whole sign-off
+with `--record` (about 50 minutes more) and then `make own-checks` (about 20 minutes), which runs each own
+check and the bad input that it must refuse.
