@@ -19,33 +19,13 @@ for file in "$netlist" "$bench" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v";
   test -s "$file" || fail "missing $file"
 done
 mkdir -p "$work" || fail "cannot create $work"
-rm -f "$work/four_state.vvp" "$work/four_state.log"
+rm -f "$work/four_state_tb.vvp" "$work/four_state.log"
 
-# SRAM models that the netlist uses
-models=()
-for macro in $(grep -o 'RM_IHPSG13_[0-9A-Za-z_]*' "$netlist" | sort -u); do
-  test -s "$srams/$macro.v" || fail "no model $srams/$macro.v"
-  models+=("$srams/$macro.v")
-done
-models+=("$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$srams/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
+# compile
+source "$root/scripts/netlist_compile.sh" || fail "cannot read scripts/netlist_compile.sh"
+compile_netlist four_state_tb "$bench"
 
-# Flops get a 100 ps clock-to-output delay in a patched copy of the kit's cell models, because with zero
-# delay a flop clocked a few events early behind the clock tree passes its new Q on within the same edge.
-sed 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #(0.1) (Q, int_fwire_IQ);/' "$cells/sg13g2_stdcell.v" \
-  > "$work/sg13g2_stdcell_delayed.v"
-[ "$(grep -c 'buf #(0.1) (Q, int_fwire_IQ)' "$work/sg13g2_stdcell_delayed.v")" -gt 0 ] ||
-  fail "no flop output found to delay in $cells/sg13g2_stdcell.v"
-
-# compile and run
-iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" "$bench" "$netlist" \
-  "$work/sg13g2_stdcell_delayed.v" "$cells/sg13g2_udp.v" "${models[@]}" > "$work/compile.log" 2>&1 ||
-  fail "iverilog stopped, see $work/compile.log"
-
-# Icarus declines the kit's ifnone timing paths, which carry no function. Any other message fails.
-message=$(grep -v 'sorry: ifnone with an edge-sensitive path is not supported' "$work/compile.log" | head -1)
-[ -z "$message" ] || fail "iverilog: $message"
-
-timeout 600 vvp -n "$work/four_state.vvp" > "$work/four_state.log" 2>&1
+timeout 600 vvp -n "$work/four_state_tb.vvp" > "$work/four_state.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "simulation timed out after 600 s, see $work/four_state.log"
 
