@@ -22,7 +22,7 @@ a review finding or a failing test, written in its commit.
 ## Targets and results
 
 The figures come from run `signoff_eco` (records in `runs/`): the frozen RTL with the flow of commit `1fd41d6`,
-whose later commits change only the clock check, the IR feed points and documents. Sign-off is `signoff run
+whose later commits change only the own checks, the IR feed points and documents. Sign-off is `signoff run
 signoff/hic.toml` and the project's own checks are `make own-checks`. The block is **not signed off**: the run
 ended SIGNOFF FAIL, but only on rows of the pending list that no longer fail (those rows are removed now). Every
 item that still fails is listed in `signoff/pending` with its figure, so the same layout should end SIGNOFF OPEN;
