@@ -3,6 +3,18 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# register arrays
+# Unpacked arrays arrive from read_slang as memories. We map them to flops here, one word at a time, because
+# the memory passes in synth would drop constant bit lanes and fold the words into one wide word, and the flops
+# would then carry bit names that do not match the RTL.
+memory_collect
+memory_map
+
+# register names
+# Each register's own wire is marked before flattening, so that it names the flop wherever an alias (a port
+# of the next level, or a net that ABC finds equal to it) would otherwise win on alphabetical order.
+setattr -set keep 1 t:\$*dff* %x:+\[Q\] t:\$*dff* %d
+
 # coarse
 # The unit count keeps every module whole, so that stat reports each unit on its own.
 if { $::env(SYNTH_HIERARCHICAL) } {
@@ -13,6 +25,10 @@ if { $::env(SYNTH_HIERARCHICAL) } {
 # 1.27 ns at placement, and with Booth it met with 0.57 ns to spare in 6% less cell area.
 set adder_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -booth -run :fine {*}$adder_map
+
+# Flops are kept through the fine stage, so that opt_merge does not fold two RTL registers whose next states
+# happen to be the same logic after ABC. The attribute is taken off again before mapping.
+setattr -set keep 1 t:\$*dff*
 synth -top $::env(DESIGN_NAME) -run fine: {*}$adder_map
 chformal -remove
 delete t:\$print
@@ -31,11 +47,17 @@ techmap -map $::env(LATCH_MAP_FILE)
 clockgate -pos $::env(HIC_CLOCK_GATE) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(HIC_CLOCK_GATE_MIN_FLOPS)
 
 # flops and logic
+setattr -unset keep t:\$_*DFF*
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 abc {*}$abc_args
 splitnets
+
+# Registers that nothing reads lose the name mark, so that the clean-up below removes them.
+select -set registers w:* a:keep %i
+select -set read @registers %co1 @registers %d %ci1 @registers %i
+setattr -unset keep @registers @read %d x:* %d
 opt_clean -purge
 
 # ties and buffers

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling at twice the planned 31,000 cells
+# planned cells: twice the statement of work's 31,000, since the synthesized netlist carries about one
+# ABC buffer for each logic cell
 cells = 62000
 
 [limits]
@@ -76,3 +77,8 @@ max = 69120
 [[goal]]
 figure = "bench_latency_cycles"
 max = 30000
+
+# outline fixed at RTL freeze: 2,581.92 x 1,844.64 um, 1.4:1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4762713
