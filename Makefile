@@ -199,6 +199,12 @@ check-clock-tree-%:
 	  HIC_CLOCK_CORNER=$(CLOCK_CORNER) HIC_CLOCK_MODE=$(CLOCK_MODE) HIC_CLOCK_SDC=$(CURDIR)/constraints/hic_$(CLOCK_MODE).sdc \
 	  HIC_CLOCK_REPORT=$(abspath $(CHECKS_WORK))/clock_tree/$*.txt
 
+# The same check at the clock tree stage, on wires estimated from placement, to judge a tree before routing.
+.PHONY: check-clock-tree-cts
+check-clock-tree-cts:
+	$(MAKE) --no-print-directory check-clock-tree FINAL_ODB=$(FLOW_RESULTS)/4_cts.odb CHECKS_WORK=$(CHECKS_WORK)/cts \
+	  SPEF_slow=placement SPEF_typ=placement SPEF_fast=placement
+
 # The damage adds four delay cells ahead of one register and a clock-path transition limit, at the slow corner
 # in functional mode. The check must refuse it, name that register as the latest sink and list the slews.
 check-clock-tree-fails:
@@ -282,3 +288,7 @@ ci-flow: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED)
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-fails
+
+# hand-off views and layout pictures
+-include mk/views.mk
+-include mk/images.mk

@@ -67,11 +67,17 @@ export POST_DETAIL_PLACE_TCL = $(HIC_ROOT)/flow/supplies.tcl
 export PRE_IO_PLACEMENT_TCL = $(HIC_ROOT)/flow/pins.tcl
 
 # clock tree
-# Liberty's fanout limit of 8 binds the clock nets too, so a leaf cluster takes at most eight sinks and the
-# trunk from the south pin window gets a buffer every 300 um, which a buf_16 drives on the clock layers
-# with less delay than the shorter spacing gave (runs/cts_experiments.rst).
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+# Our own structure (flow/clock_structure.tcl, doc/floorplan.rst) puts every sink one gate below the root with
+# three buffers under each gate, and the tree builder then builds only the two root nets. Its latency balancing
+# is off, since the branches below the gates are alike by construction and the delay buffers it would add sit
+# on the free-running part of the tree. Liberty's fanout limit of 8 binds the root nets too, and a buffer every
+# 300 um served best on them (runs/clock_tree_experiments.rst).
+export PRE_CTS_TCL = $(HIC_ROOT)/flow/clock_structure.tcl
+export HIC_CLOCK_GATE_SPAN = 800
+export HIC_CLOCK_MID_SPAN = 250
+export HIC_CLOCK_LEAF_SPAN = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
+  -clk_nets {clock_root_clk clock_root_pclk} -no_insertion_delay -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16
 
 # repair after the tree
 # The port budgets follow the tree's mean arrival, so timing is repaired in our own hook once the SDC has been
@@ -102,7 +108,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # stage's own settings are cleared by then, so the hook gets copies under names of our own.
 export POST_DENSITY_FILL_TCL = $(HIC_ROOT)/flow/eco.tcl
 export HIC_ECO_SETUP_MARGIN = 0.1
-export HIC_ECO_HOLD_MARGIN = 0.05
+# The detailed route after the repair moved the worst hold paths at the fast corner by 0.065 ns against the
+# stage's own extraction (run signoff_eco), so hold is repaired with 0.12 ns to spare.
+export HIC_ECO_HOLD_MARGIN = 0.12
 export HIC_FILL_CELLS = $(FILL_CELLS)
 export HIC_DONT_USE_CELLS = $(DONT_USE_CELLS)
 

@@ -11,8 +11,6 @@ report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
 
-source [file join [file dirname [info script]] macro_clock.tcl]
-
 # clock fanout
 # The tree builder gives a gated branch of up to 16 registers a single buffer, against Liberty's fanout limit of
 # 8. Such loads are split by position under buffers of their own.

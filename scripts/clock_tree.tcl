@@ -30,7 +30,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend macro_masters $master
   }
 }
-read_spef $::env(HIC_CLOCK_SPEF)
+# At the clock tree stage the wires are estimated from placement, as the flow's own repair sees them.
+set estimated [expr { [file tail $::env(HIC_CLOCK_SPEF)] eq "placement" }]
+if { !$estimated } {
+  read_spef $::env(HIC_CLOCK_SPEF)
+}
 
 # clock-path transition limits
 # set_max_transition reaches OpenSTA as one call per clock and path type, so we note the clock-path ones
@@ -49,6 +53,10 @@ proc ::sta::set_slew_limit_clk { clock transition path_type min_max slew } {
 set clock_tree_built 1
 read_sdc $::env(HIC_CLOCK_SDC)
 set_propagated_clock [all_clocks]
+if { $estimated } {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # clock trees
 # A tree runs from the clock port through buffers and gates to the sink pins, which are the clock pins of
@@ -111,7 +119,7 @@ dict for {clock tree} $trees {
       lappend unloaded $name
       continue
     }
-    if { ![sta::parasitics_annotated $pin [sta::cmd_scene]] } {
+    if { !$estimated && ![sta::parasitics_annotated $pin [sta::cmd_scene]] } {
       error "the $clock tree net driven by $name has no parasitics in $::env(HIC_CLOCK_SPEF)"
     }
   }
