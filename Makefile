@@ -67,20 +67,6 @@ timing:
 	  HIC_CHECK_ODB=$(PLACED) HIC_TIMING_SDC=$(CURDIR)/constraints/hic_func.sdc \
 	  HIC_TIMING_REPORT=$(FLOW_REPORTS)/placed_timing.txt
 
-# placed picture for the documents
-.PHONY: image
-image:
-	@mkdir -p doc/images
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_image.tcl RUN_LOG_NAME_STEM=placed_image \
-	  HIC_CHECK_ODB=$(PLACED) HIC_IMAGE=$(CURDIR)/doc/images/hic_placed.png
-
-.PHONY: image-routed
-image-routed:
-	@mkdir -p doc/images
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/placed_image.tcl RUN_LOG_NAME_STEM=routed_image \
-	  HIC_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb HIC_IMAGE=$(CURDIR)/doc/images/hic_routed.png
-	convert doc/images/hic_routed.png -colors 64 -strip PNG8:doc/images/hic_routed.png
-
 # IR-drop feed points
 # The chip's TopMetal2 straps cross the block every 180 um, VDD and VSS alternating (doc/integration.rst).
 CHIP_GRID = HIC_CHIP_GRID_PITCH=180 HIC_CHIP_GRID_VDD_OFFSET=45 HIC_CHIP_GRID_VSS_OFFSET=135

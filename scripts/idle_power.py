@@ -18,6 +18,8 @@ SCOPE = "TOP/hic_power_tb/bench/dut"
 SYMBOL_SAMPLES = 2160
 SYMBOL_CYCLES = 69120
 CLOCK_PS = 10000
+SAMPLE_RATE = 744187.5
+PARTS = ("ungated", "gated", "registers_ungated", "registers_gated", "combinational", "sram")
 SRAMS = [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
@@ -274,19 +276,47 @@ def power(args, name, saif, out, slots):
     records = [line.split() for line in result.read_text().splitlines()]
     groups = {fields[1]: [float(value) for value in fields[2:6]] for fields in records if fields[0] == "group"}
     values = {fields[0]: fields[1:] for fields in records if fields[0] in ("annotation", "spef", "clock")}
-    if set(groups) != {"total", "sequential", "combinational", "clock", "macro", "pad"} or len(values) != 3:
+    parts = {fields[1]: [float(value) for value in fields[2:5]] + [int(fields[5])]
+             for fields in records if fields[0] == "part"}
+    if set(groups) != {"total", "sequential", "combinational", "clock", "macro", "pad"} or len(values) != 3 \
+            or set(parts) != set(PARTS):
         raise MeasurementError(f"OpenROAD wrote an incomplete result for {name}, see {result}")
     annotated, pins = int(values["annotation"][0]), int(values["annotation"][1])
     log(f"{name}: power read in {seconds:.0f} s")
     return {
         "standard": groups["total"][3] - groups["macro"][3],
         "groups": groups,
+        "split": split(parts),
         "coverage": 100.0 * annotated / pins if pins else 0.0,
         "annotated": annotated,
         "pins": pins,
         "spef": [int(value) for value in values["spef"]],
         "records": records,
     }
+
+
+def split(parts):
+    # dynamic power of each part, with the standard cells' leakage on a line of its own
+    def dynamic(*names):
+        return sum(parts[name][0] + parts[name][1] for name in names)
+
+    def cells(*names):
+        return sum(parts[name][3] for name in names)
+
+    figures = {
+        "ungated": (dynamic("ungated"), cells("ungated")),
+        "gated": (dynamic("gated"), cells("gated")),
+        "registers": (dynamic("registers_ungated", "registers_gated"), cells("registers_ungated", "registers_gated")),
+        "registers_ungated": (dynamic("registers_ungated"), cells("registers_ungated")),
+        "registers_gated": (dynamic("registers_gated"), cells("registers_gated")),
+        "combinational": (dynamic("combinational"), cells("combinational")),
+        "leakage": (sum(parts[name][2] for name in PARTS if name != "sram"), None),
+    }
+    figures["standard"] = (sum(figures[name][0] for name in ("ungated", "gated", "registers", "combinational",
+                                                               "leakage")),
+                           cells("ungated", "gated", "registers_ungated", "registers_gated", "combinational"))
+    figures["sram"] = (sum(parts["sram"][:3]), parts["sram"][3])
+    return figures
 
 
 def clock_tree(result):
@@ -345,6 +375,26 @@ def clock_tree(result):
     return sources, branches
 
 
+def ungated_report(result):
+    # the free-running trees by role, with the masters of their cells
+    roles = {}
+    for fields in result["records"]:
+        if fields[0] == "tree" and fields[2] in ("ungated", "root_gate"):
+            role = roles.setdefault(fields[3], {"cells": 0, "power": 0.0, "masters": {}})
+            role["cells"] += 1
+            role["power"] += sum(float(value) for value in fields[5:8])
+            role["masters"][fields[4]] = role["masters"].get(fields[4], 0) + 1
+    names = {"buffer": "buffers and inverters", "dummy": "dummy loads and cells that drive nothing",
+             "gate": "root gates"}
+    lines = ["Free-running trees while idle:"]
+    for role in ("buffer", "dummy", "gate"):
+        if role in roles:
+            entry = roles[role]
+            lines.append(f"  {entry['cells']:>4} {names[role]:<42}{entry['power'] * 1e3:>7.3f} mW  "
+                         f"{unit_list(entry['masters'], 4)}")
+    return lines
+
+
 def unit_list(units, count=3):
     ranked = sorted(units.items(), key=lambda item: -item[1])
     text = ", ".join(f"{unit} {number}" for unit, number in ranked[:count])
@@ -397,23 +447,58 @@ def report(args, results, windows, timings, out):
     ratio = 100.0 * idle["standard"] / load["standard"] if load["standard"] > 0 else float("inf")
 
     lines.append(f"Standard-cell power at the typical corner (1.20 V, 25 C) on {args.odb}")
+    lines.append(f"parasitics: {args.spef}")
     lines.append(f"idle window: {windows['idle']}")
     lines.append(f"workload window: {windows['workload']}")
     lines.append("")
-    lines.append(f"{'activity':<10}{'cells':>11}{'clock':>11}{'registers':>11}{'logic':>11}{'macros':>11}"
-                 f"{'annotated pins':>25}")
-    for name, result in results.items():
-        groups = result["groups"]
-        figures = [result["standard"]] + [groups[group][3] for group in ("clock", "sequential", "combinational", "macro")]
-        lines.append(f"{name:<10}" + "".join(f"{value * 1e3:>8.3f} mW" for value in figures) +
-                     f"{result['coverage']:>9.2f}% of {result['pins']:,}")
-    lines.append("Cells are every standard cell, clock tree included, and macros are left out of them.")
+
+    # power by part
+    rows = [("ungated", "ungated clock tree"), ("gated", "gated clock trees"), ("registers", "registers"),
+            ("registers_ungated", "  on a free-running clock"), ("registers_gated", "  behind a clock gate"),
+            ("combinational", "combinational logic"), ("leakage", "leakage"), ("standard", "standard cells"),
+            ("sram", "SRAMs")]
+    lines.append(f"{'power in mW':<28}{'cells':>7}" + "".join(f"{name:>10}" for name in results))
+    for key, label in rows:
+        cells = idle["split"][key][1]
+        lines.append(f"{label:<28}{cells if cells is not None else '-':>7}" +
+                     "".join(f"{result['split'][key][0] * 1e3:>10.3f}" for result in results.values()))
+    lines.append(f"{'annotated pins (%)':<35}" + "".join(f"{result['coverage']:>10.2f}" for result in results.values()))
+    lines.append(f"{'idle over this activity (%)':<35}" +
+                 "".join(f"{100.0 * idle['standard'] / result['standard']:>10.2f}"
+                         if result is not idle and result["standard"] > 0 else f"{'-':>10}"
+                         for result in results.values()))
+    lines.append("The ungated tree holds the buffers, inverters and dummy loads of the free-running clk and pclk trees.")
+    lines.append("It also holds the internal power of the root gates, while the nets that they drive belong to the "
+                 "gated trees.")
+    lines.append("Leakage is that of every standard cell, and SRAMs are left out of the standard cells.")
+    lines += ungated_report(idle)
+
+    # The gated units do a fixed amount of work for each symbol, so at the specified input rate the
+    # workload's energy above idle is spread over a longer symbol.
+    rate_cycles = round(SYMBOL_SAMPLES * 1e12 / (SAMPLE_RATE * CLOCK_PS))
+    symbol_us = SYMBOL_CYCLES * CLOCK_PS / 1e6
+    share = SYMBOL_CYCLES / rate_cycles
+    above = load["split"]["standard"][0] - idle["split"]["standard"][0]
+    sram_above = load["split"]["sram"][0] - idle["split"]["sram"][0]
+    lines.append(f"Energy for one symbol above idle: {above * symbol_us:.2f} uJ in the standard cells and "
+                 f"{sram_above * symbol_us:.2f} uJ in the SRAMs.")
+    lines.append(f"Estimate at {SAMPLE_RATE:,} samples/s (a symbol in {rate_cycles:,} clk cycles): "
+                 f"{(idle['split']['standard'][0] + share * above) * 1e3:.3f} mW standard cells, "
+                 f"{(idle['split']['sram'][0] + share * sram_above) * 1e3:.3f} mW SRAMs.")
     lines.append("")
 
     lines += clock_report(idle, load)
 
     failures = []
     for name, result in results.items():
+        # the parts must add up to OpenSTA's own totals
+        added = result["split"]["standard"][0]
+        if abs(added - result["standard"]) > 1e-3 * result["standard"] + 1e-9:
+            failures.append(f"{name}: the parts add up to {added * 1e3:.3f} mW, all standard cells give "
+                            f"{result['standard'] * 1e3:.3f} mW")
+        if abs(result["split"]["sram"][0] - result["groups"]["macro"][3]) > 1e-3 * result["groups"]["macro"][3] + 1e-9:
+            failures.append(f"{name}: the SRAM instances add up to {result['split']['sram'][0] * 1e3:.3f} mW, "
+                            f"the macro group gives {result['groups']['macro'][3] * 1e3:.3f} mW")
         if result["coverage"] < args.coverage:
             failures.append(f"{name} annotation coverage {result['coverage']:.1f}% is below {args.coverage:g}%")
         missing, listed, nets = result["spef"]

@@ -156,4 +156,98 @@ foreach inst [$block getInsts] {
   }
 }
 
+# power by part
+# The trees are walked forward from the clock ports, so dummy loads and buffers that drive nothing are
+# found too. A root gate's own power belongs to the free-running tree that clocks it, and the power of
+# the net it drives to the gated tree below it.
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc walk { net tree } {
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+      set ::tree_of([$inst getName]) [expr { $tree eq "ungated" ? "root_gate" : "gated" }]
+      walk [[$inst findITerm GCLK] getNet] gated
+    } elseif { [regexp {^sg13g2_(buf|inv|dlygate)} $master] } {
+      set ::tree_of([$inst getName]) $tree
+      set net [output_net $inst]
+      if { $net ne "" } {
+        walk $net $tree
+      }
+    } elseif { [regexp {^sg13g2_(s?df|dl[hl])} $master] } {
+      set ::register_tree([$inst getName]) $tree
+    }
+  }
+}
+
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    walk [[$block findBTerm [get_full_name $port]] getNet] ungated
+  }
+}
+
+set parts {ungated gated registers_ungated registers_gated combinational sram}
+foreach part $parts {
+  set part_power($part) {0 0 0 0}
+}
+
+proc add { part internal switching leakage { count 1 } } {
+  lassign $::part_power($part) sum_internal sum_switching sum_leakage cells
+  set ::part_power($part) [list [expr { $sum_internal + $internal }] [expr { $sum_switching + $switching }] \
+    [expr { $sum_leakage + $leakage }] [expr { $cells + $count }]]
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
+  set name [$inst getName]
+  lassign [sta::instance_power [sta::find_instance $name] $scene] internal switching leakage
+  if { [$master isBlock] } {
+    add sram $internal $switching $leakage
+  } elseif { [info exists tree_of($name)] } {
+    set net [output_net $inst]
+    if { [string match sg13g2_slgcp_* [$master getName]] } {
+      set role gate
+    } elseif { $net eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+      set role dummy
+    } else {
+      set role buffer
+    }
+    record tree $name $tree_of($name) $role [$master getName] $internal $switching $leakage
+    switch $tree_of($name) {
+      root_gate {
+        add ungated $internal 0 $leakage
+        add gated 0 $switching 0 0
+      }
+      default {
+        add $tree_of($name) $internal $switching $leakage
+      }
+    }
+  } elseif { [regexp {^sg13g2_(s?df|dl[hl])} [$master getName]] } {
+    if { [info exists register_tree($name)] && $register_tree($name) eq "ungated" } {
+      add registers_ungated $internal $switching $leakage
+    } else {
+      add registers_gated $internal $switching $leakage
+    }
+  } else {
+    add combinational $internal $switching $leakage
+  }
+}
+foreach part $parts {
+  record part $part {*}$part_power($part)
+}
+
 close $result
