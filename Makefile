@@ -80,9 +80,9 @@ ir-sources:
 # The flow runs from whatever is missing in build/flow, so a clean checkout is built from synthesis to GDS.
 # Every check runs even after one fails, and the target fails at the end if any did.
 SIGNOFF_OUT ?= build/signoff/hic-full
-OWN_CHECKS = check-clock-tree check-utilization check-topmetal2 scan-shift four-state idle-power
+OWN_CHECKS = check-clock-tree check-utilization check-topmetal2 scan-shift four-state idle-power check-views
 OWN_CHECKS_FAILS = check-clock-tree-fails check-utilization-fails check-topmetal2-fails scan-shift-fails four-state-fails \
-  idle-power-fails
+  idle-power-fails check-views-fails
 
 .PHONY: signoff own-checks
 signoff: final
@@ -90,6 +90,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -j 4 views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
