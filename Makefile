@@ -277,5 +277,5 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan-fails
 
 # hand-off views and layout pictures
--include mk/views.mk
--include mk/images.mk
+include mk/views.mk
+include mk/images.mk
