@@ -348,7 +348,7 @@ foreach group $groups {
 utl::info FLW 822 "Clock buffers below the gates: $sizes."
 
 # root
-# The port drives a chain of buffers at most 300 um apart toward the middle of the gates, whose last output is
+# The port drives a chain of evenly spaced buffers toward the middle of the gates, whose last output is
 # the net that the tree builder starts from.
 foreach root_name {clk pclk} {
   set port [$block findBTerm $root_name]
@@ -379,7 +379,7 @@ foreach root_name {clk pclk} {
   set x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set distance [expr { abs($target_x - $x) + abs($target_y - $y) }]
-  set stages [expr { max(1, int(ceil($distance / double([ord::microns_to_dbu 300])))) }]
+  set stages [expr { max(1, int(ceil($distance / double([ord::microns_to_dbu $::env(HIC_CLOCK_ROOT_SPACING)])))) }]
   set driven $net
   set root_net [new_net "clock_root_$root_name"]
   foreach iterm [$net getITerms] {

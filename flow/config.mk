@@ -70,13 +70,15 @@ export PRE_IO_PLACEMENT_TCL = $(HIC_ROOT)/flow/pins.tcl
 # Our own structure (flow/clock_structure.tcl, doc/floorplan.rst) puts every sink one gate below the root with
 # three buffers under each gate, and the tree builder then builds only the two root nets. Its latency balancing
 # is off, since the branches below the gates are alike by construction and the delay buffers it would add sit
-# on the free-running part of the tree. Liberty's fanout limit of 8 binds the root nets too, and a buffer every
-# 300 um served best on them (runs/clock_tree_experiments.rst).
+# on the free-running part of the tree. A buffer is mostly its own intrinsic delay here, so the root chain takes
+# one every 800 um, and the root nets one every 450 um, where the builder chooses sg13g2_buf_8 for most of them
+# (runs/clock_structure.rst).
 export PRE_CTS_TCL = $(HIC_ROOT)/flow/clock_structure.tcl
+export HIC_CLOCK_ROOT_SPACING = 800
 export HIC_CLOCK_GATE_SPAN = 800
 export HIC_CLOCK_MID_SPAN = 250
 export HIC_CLOCK_LEAF_SPAN = 100
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 450 -sink_clustering_size 8 \
   -clk_nets {clock_root_clk clock_root_pclk} -no_insertion_delay -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16
 
 # repair after the tree
