@@ -6,7 +6,9 @@ statement of work and the plan. Each looked for one kind of failure (ordinary op
 budgets) and reported only faults shown with a worked case. Every finding was checked and the plan was
 changed. A second reading of the plan found C1 to C4, and the model's first suppression run found C5. The
 prefilter that fixes C5 changed the architecture, so it was reviewed the same way, by a reviewer with no part in
-it given only the statement of work and the specification, who found C6 to C9.
+it given only the statement of work and the specification, who found C6 to C9. The clock structure that replaced
+the stock tree was reviewed the same way before its first full run, by a reviewer given only the statement of
+work and the clocking section of the floorplan, who found K1 to K9.
 
 The status gives what the test or run in the row showed at the last landing, and open where it does not exist
 yet or has not passed.
@@ -193,3 +195,67 @@ yet or has not passed.
      - The ring hold protects positions ``112-D`` onwards until the received window's load has ended.
      - bench backpressure (long stalls)
      - bench passes
+   * - K1
+     - The budget's stage delays add up to 2.76 ns at slow with 300 um root spacing, and recomputed from Liberty
+       the latest register lands at 2.90 to 3.18 ns, over 2.7 ns.
+     - high
+     - Root chain every 800 um and root nets every 450 um, gate span 800 um; the budget restated from the tree
+       stage of the current netlist (2.61 ns late side, 2.49 ns nominal). Insertion is judged nominal, midway
+       between the early and late paths under the 5% derates, as the chip balances against it.
+     - ``make check-clock-tree-cts`` at the tree stage, ``make check-clock-tree`` on the routed layout, all
+       corners and modes
+     - open until the full run
+   * - K2
+     - The spread over registers (0.38 ns) leaves out the SRAM clock pins, which sit up to 0.25 ns early, so
+       the skew over all sinks reaches 0.63 to 0.76 ns.
+     - high
+     - The check's skew includes the SRAM clock pins. SRAM pins hang on a mid buffer, one leaf stage early.
+     - ``make check-clock-tree`` (skew over every ``clk`` sink, SRAM clock pins included)
+     - open until the full run
+   * - K3
+     - The early SRAM clock covers 6 to 32% of the 0.85 to 0.99 ns hold at the SRAM inputs, not most of it;
+       about 900 input pins need a delay cell each.
+     - medium
+     - Wording corrected. Hold at the SRAM inputs is repaired with delay cells after the tree and on the
+       routed layout.
+     - hold at sign-off, slow and fast, both modes
+     - open until the full run
+   * - K4
+     - A gate's enable is launched at full insertion and must settle about 0.6 ns earlier, at the gate.
+     - medium
+     - Clock gating checks are timed with the rest and repaired after the tree (0.4 ns setup margin).
+     - setup at sign-off (clock gating checks included)
+     - open until the full run
+   * - K5
+     - The routed-layout credit of 0.45 ns came from another layout and bounds neither the latest register nor
+       the spread.
+     - medium
+     - Removed. The budget stands on the tree-stage estimate alone.
+     - as K1
+     - fixed in the document
+   * - K6
+     - Nothing says whether scan chains cross between ``clk`` and ``pclk``.
+     - medium
+     - Chain 0 holds the ``pclk`` flops alone, stated in the clocking section.
+     - ``make scan-shift`` (all eight chains), crossings at sign-off
+     - open until the full run
+   * - K7
+     - The section said that every sink sees three buffers while SRAMs hang on mid buffers, and gave ``pclk`` a
+       full H-tree.
+     - low
+     - Reworded. ``pclk``'s three gates sit on a short root net.
+     - none, wording
+     - fixed in the document
+   * - K8
+     - The gate cell is do-not-use in the platform.
+     - low
+     - Synthesis names the cell directly and the flow places it; the do-not-use list binds only the resizer.
+     - none, stated in the clocking section
+     - fixed in the document
+   * - K9
+     - No idle figure or reset rule is given for the structure.
+     - low
+     - The idle figure comes from ``make idle-power`` on the final layout. Registers with a reset use the
+       flop's asynchronous reset, which acts with the gate off.
+     - ``make idle-power``, ``make four-state``
+     - open until the full run

@@ -125,6 +125,81 @@ The 12.6 um pitch of each net's stripes puts several of them over the periphery 
 19 um array of the snapshot macro, and leaves about ten Metal5 tracks between stripes for signals that cross a
 macro. The chip joins the block by vias from its own TopMetal2 straps down onto the TopMetal1 straps.
 
+Clocking
+--------
+
+``clk`` and ``pclk`` enter on the south edge. Every register and SRAM clock pin sits exactly one clock gate below
+its port, and below each gate every register sees the same three buffers (gate buffer, mid buffer, leaf buffer),
+so the branches are alike by construction and the tree needs no delay buffers to balance them. The gates are of
+three kinds:
+
+* the gates that synthesis infers for each group of at least four registers with one enable;
+* the unit gates in the RTL (front, transform engine, inversion, canceller, configuration), for the registers
+  that have no gate of their own;
+* one always enabled gate (``GATE`` tied high) for each group of registers that run in every mode, the input
+  stage, the sequencer and the synchronizers among them, so that they sit at the same depth as the rest.
+
+A gate inferred inside a unit is merged with the unit gate. Its ``GATE`` is driven by the AND of both enables and
+its clock is taken from the root. Both latches are open while the clock is low, so the merged gate passes the
+same edges, also with ``scan_en`` high, since (a | s) & (b | s) equals (a & b) | s. Every gate is the kit's
+``sg13g2_slgcp_1``, which the platform lists as do-not-use for the resizer; synthesis names it directly and the
+flow only places and connects it. ``flow/clock_structure.tcl`` builds the structure ahead of the tree builder,
+which then builds only the root nets (``clock_root_clk`` and ``clock_root_pclk``) as an H-tree over the gate
+clock pins, with latency balancing off.
+
+==============  =======================================================  =====================  ==========
+Level           Cell and span                                            Loads                  Delay (ns)
+==============  =======================================================  =====================  ==========
+root chain      ``sg13g2_buf_16`` every 800 um from the pin to the       one                    0.82
+                centre of the gates (about 1,650 um for ``clk``)
+root net tree   H-tree with a buffer every 450 um, mostly ``_buf_8``     8 at most              0.88
+clock gate      ``sg13g2_slgcp_1``, next to its gate buffer              one gate buffer        0.31
+gate buffer     sized to its load, registers within 800 um               8 mid buffers at most  0.18
+mid buffer      sized to its load, 64 registers within 250 um           8 pins at most         0.24
+leaf buffer     sized to its load, 8 registers within 100 um             8 registers            0.17
+total                                                                                           2.61
+==============  =======================================================  =====================  ==========
+
+The delays are those of the latest register at the slow corner (1.08 V, 125 C), late side, on wires estimated from
+placement with the flow's clock-wire figures of 2.49 ohm and 0.145 fF per um. A buffer's delay here is mostly its
+own, about 0.13 ns, so long spacing pays: 800 um on the root chain saves 0.13 ns over 300 um. A gate serves at
+most 512 registers and a buffer at most eight loads, which is Liberty's fanout limit. Each buffer below a gate is
+sized from its pin load and the star length of its wires (``sg13g2_buf_2`` to ``_16``), so that a light branch is
+about as quick as a full one. The spread then comes from the loads and wires that sizing cannot match, and from
+branches whose gate holds a few registers only, which are the earliest.
+
+The clock tree check (``make check-clock-tree``) reads each sink's arrival midway between its early and late
+paths under the mode's 5% derates, which is the nominal insertion delay that the chip balances against. At the
+tree stage the figures are:
+
+===============================  ============  ===========  ===========  ==========
+Figure                           slow (ns)     typ (ns)     fast (ns)    Limit (ns)
+===============================  ============  ===========  ===========  ==========
+insertion, latest sink           2.49          1.78         1.36         2.7
+skew, SRAM clock pins included   0.49          0.37         0.29         0.6
+===============================  ============  ===========  ===========  ==========
+
+The routed figures are in the run records. The router takes long clock nets to Metal4 and above, whose
+resistance in the flow's table is a quarter of Metal2's, so routed insertion comes out below the estimate.
+
+An SRAM clock pin hangs on a mid buffer in place of a leaf, so it is clocked about one leaf stage (0.1 to 0.2 ns)
+ahead of the registers around it. Data into an SRAM then leaves its flops after the SRAM has sampled. The SRAM
+inputs' hold times at slow (0.85 to 0.99 ns) are still far longer than that, so most of the hold margin there is
+made up by delay cells, which the routed repair adds on the nets into the SRAMs. The SRAM read path gains the same
+time, and the SRAMs' write setup times are small or negative (review finding R9). A mid buffer drives at most
+eight pins, SRAM clock pins included.
+
+The enable of a gate at the root is launched by registers at the full insertion delay and must settle before the
+gate's clock rises about 0.6 ns earlier. The enable paths are timed as clock gating checks and repaired with
+the rest after the tree.
+
+While the block is idle (configured and enabled, with no samples) every inferred and unit gate is off. What still
+toggles is the root chain, the root net tree, the clock pins of the gates and the always enabled branches. That
+is why the gates sit directly on the root nets and the root net tree uses ``sg13g2_buf_8`` where it can. ``pclk``
+is built the same way with its three gates on a short root net. Scan chain 0 holds the ``pclk`` flops alone,
+so no chain crosses between the two clocks. The tree is judged at the tree stage with
+``make check-clock-tree-cts`` and on the routed layout with ``make check-clock-tree``.
+
 Scan
 ----
 
