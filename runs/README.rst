@@ -18,9 +18,12 @@ Run                  Stage reached               WNS (ns)    TNS (ns)   Hold (ns
 ``route_freeze``     sign-off, stopped           -0.016      -0.016     -0.033      0         \-     \-
 ``signoff_freeze``   sign-off                    -0.003      -0.003     +0.003      0         0      901,641
 ``signoff_eco``      sign-off                    +0.012      0          -0.015      0         0      902,138
+``clock_structure``  clock tree, nine versions   +0.400      0          +0.050      \-        \-     \-
 ===================  ==========================  ==========  =========  ==========  ========  =====  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there.
 The ``route_first`` figures are the flow's own: setup on the extracted layout, hold after the repair that
 follows the clock tree (placement parasitics), and DRC as the router's violation count. The ``signoff_first``
 and later sign-off figures are sign-off's, with maximum RC and derates, and its DRC count is the kit deck's.
+The ``clock_structure`` figures are the flow's own after the repair that follows the tree, for the version that
+the flow keeps.
