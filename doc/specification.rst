@@ -543,6 +543,14 @@ the ring's sample index.
 Sizes and margins
 -----------------
 
+Planned size. The statement of work plans about 31,000 cells. The first synthesis of the full RTL corrected this
+to 42,594 logic cells at ``LANES = 1``, flat and without the buffers that ABC adds (review finding R8,
+``runs/unit_count.rst``). Of the 11,594 cells over the plan, the lane accounts for 3,975 (12,975 against the
+9,000 of the first estimate) and the host-band prefilter, which the first estimate did not have, for 6,307. The
+other 1,312 are spread over the units. One lane is the count nearest the plan, and every size, outline and power
+figure of the block is for it. Sign-off counts the synthesized netlist with its ABC buffers, about one for each
+logic cell, against a bar of 1.5 times the locked 62,000 cells.
+
 Canceller gain. A tap of 16,384 is a gain of one, so the equalizer's response is ``W = sum of w[k] *
 exp(-j*2*pi*f*k/2048) / 2**14``, and the tap job returns ``V = W * 2**(13 - n_h)`` after placing tap ``k`` at
 ``k - d``. The host in the received bins is ``16 * (1/V) * 2**(13 - n_h) * S / g`` where ``g`` is the ratio of
