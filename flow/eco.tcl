@@ -1,7 +1,4 @@
 # Routed repair on extracted parasitics
-# Hold at the SRAM inputs and the routed slew and load differ from the placement estimates that the repair after
-# the tree saw. This step extracts the routed design, repairs hold, slew, capacitance and setup, routes the
-# signal nets again, repairs antennas with the fill cells out of the rows, and fills again.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(HIC_SDC_FILE)
@@ -31,31 +28,82 @@ proc extract_routed { odb tag } {
     set output [open $::env(RESULTS_DIR)/6_eco_${tag}_$corner.spef w]
     puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
     close $output
+  }
+  read_extracted $tag
+}
+
+proc read_extracted { tag } {
+  foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_${tag}_$corner.spef
   }
 }
-extract_routed $::env(RESULTS_DIR)/5_route.odb routed
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay min -format end -group_path_count 5
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-remove_fillers
-
-# The cells in place now stay where they are, so that only new and resized cells move.
-set before {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc report_routed {} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_checks -path_delay min -format end -group_path_count 5
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Hold cells have slow outputs, so slew and load are repaired again after them. The nets that the repair
-# made have no extracted parasitics, and without an estimate the resizer would take them as wire-load models
-# (EST-0027) and miss the long ones to the SRAM pins, so that pass runs on placement estimates.
+extract_routed $::env(RESULTS_DIR)/5_route.odb routed
+report_routed
+
+# placement of repair cells
+# The cells in place stay where they are, so that only new and resized cells move.
+proc lock_placement {} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+    }
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  return $before
+}
+
+proc place_changes { before } {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+      lappend touched $inst
+    }
+  }
+  detailed_placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  return $touched
+}
+
+# detailed route, antennas and fill
+# A diode needs a free site next to the gate, which exists only while the fill cells are out.
+proc route_and_fill { drc_report } {
+  set route_arguments [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_arguments
+  for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+    repair_antennas
+    detailed_route {*}$route_arguments
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+  filler_placement $::env(HIC_FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+remove_fillers
+set before [lock_placement]
+
+# Hold at the SRAM inputs and the routed slew and load differ from the placement estimates that the repair
+# after the tree saw. Hold cells have slow outputs, so slew and load are repaired again after them. The nets
+# that the repair made have no extracted parasitics, and without an estimate the resizer would take them as
+# wire-load models (EST-0027) and miss the long ones to the SRAM pins, so that pass runs on placement estimates.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup_margin $::env(HIC_ECO_SETUP_MARGIN) -hold_margin $::env(HIC_ECO_HOLD_MARGIN) \
@@ -63,21 +111,7 @@ repair_timing -setup_margin $::env(HIC_ECO_SETUP_MARGIN) -hold_margin $::env(HIC
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
-    $inst setPlacementStatus PLACED
-    lappend touched $inst
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+set touched [place_changes $before]
 
 # Every signal net loses its wires and is routed again on the updated global routes. The detailed router stops
 # on old wires of a net that it has to route again (DRT-1010), and a whole pass took 15 minutes at 8 threads.
@@ -91,27 +125,60 @@ foreach net [$block getNets] {
 utl::info FLW 831 "Routed repair: [llength $touched] new or resized cells, $rerouted nets routed again."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_arguments
-
-# antennas
-# A diode needs a free site next to the gate, which exists only while the fill cells are out.
-for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
-  repair_antennas
-  detailed_route {*}$route_arguments
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(HIC_FILL_CELLS)
-global_connect
-check_placement
-
+route_and_fill $::env(REPORTS_DIR)/6_eco_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-# figures of the repaired layout, from its own extraction
+# hold after the reroute
+# The reroute moves hold at the SRAM inputs by tens of picoseconds, so the result is extracted again, and
+# whatever lies below the margin is repaired and only its own nets are routed again, in at most two rounds.
 extract_routed $::env(RESULTS_DIR)/6_1_fill.odb repaired
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay min -format end -group_path_count 5
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+set extracted repaired
+report_routed
+
+# Sign-off on the layout of the run signoff_eco read exactly this session's hold slack at every internal
+# endpoint and up to 21 ps less at the ports, whose budgets count from a reference register that sign-off
+# picks at each corner alone, so the margin is 25 ps.
+set hold_margin 0.025
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+for { set round 1 } { $round <= 2 && $hold_slack < $hold_margin } { incr round } {
+  utl::info FLW 832 "Hold slack [format %.4f $hold_slack] ns on the extracted layout: hold repair round $round."
+  remove_fillers
+  set before [lock_placement]
+  global_route -start_incremental
+
+  # The resizer refuses to start while nets have changed since its last estimate (EST-0104), so every net is
+  # estimated again and the extraction is then read over the estimates.
+  estimate_parasitics -placement
+  read_extracted $extracted
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(HIC_ECO_SETUP_MARGIN) -verbose
+  set touched [place_changes $before]
+
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 833 "Hold repair: [llength $touched] new or resized cells, [dict size $nets] nets routed again."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+  route_and_fill $::env(REPORTS_DIR)/6_eco_hold_drc.rpt
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+  set extracted hold$round
+  extract_routed $::env(RESULTS_DIR)/6_1_fill.odb $extracted
+  report_routed
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if { $setup_slack < 0 || $hold_slack < 0 } {
+  utl::warn FLW 834 "Routed repair ends at setup [format %.4f $setup_slack] ns and hold [format %.4f $hold_slack] ns."
+}

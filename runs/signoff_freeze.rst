@@ -78,8 +78,9 @@ shift      fast_1p32V_m40C   +8.218 ns    -0.015 ns (2 endpoints)
 DRC 0 markers with the main and extra rules, LVS passes, routing clean, no antenna, slew, capacitance or
 fanout violation, IR drop 0.04% (0.48 mV) fed at 340 VDD and 344 VSS points where the chip's TopMetal2 straps
 cross, utilization 51.7%, 902,138 um2 of cells, power 24.12 mW on the workload (10.22 mW clock). The two hold
-misses are bank 0 address inputs, which the routed repair had left at +0.05 ns on its own extraction before
-the detailed route that follows it. The port skew (0.514 ns) and the RTL comparison (61 registers) stay open.
+misses are the bank 0 address input ``A_ADDR[7]`` (-0.015 ns) and the ring 0 data input ``A_DIN[49]``
+(-0.009 ns), which the routed repair had left at +0.05 ns on its own extraction before the detailed route that
+follows it. The port skew (0.514 ns) and the RTL comparison (61 registers) stay open.
 
 The own checks on this layout (``make own-checks``): scan shift through all eight chains and the four-state
 reset pass, utilization 51.70% and TopMetal2 (no shape) pass, and every bad input is refused. The clock tree
