@@ -248,7 +248,13 @@ module hic_input (
       slot_filtered_im <= '0;
       slot_settings <= '0;
     end else begin
-      queue <= queue_next;
+      // Each queue entry loads only when it changes, so that its clock gate stays off while no sample arrives.
+      if (queue_next[0] != queue[0]) begin
+        queue[0] <= queue_next[0];
+      end
+      if (queue_next[1] != queue[1]) begin
+        queue[1] <= queue_next[1];
+      end
       queued <= queued + 2'(push) - 2'(start);
       if (start) begin
         slot_opens <= queue[0].opens;

@@ -261,9 +261,16 @@ module hic_sequencer #(
       release_halves <= '0;
       open_age <= '0;
     end else begin
-      window_record <= window_next;
-      tap_record[0] <= tap_next[0];
-      tap_record[1] <= tap_next[1];
+      // The records load only when they change, so that their clock gates stay off between symbols.
+      if (window_next != window_record) begin
+        window_record <= window_next;
+      end
+      if (tap_next[0] != tap_record[0]) begin
+        tap_record[0] <= tap_next[0];
+      end
+      if (tap_next[1] != tap_record[1]) begin
+        tap_record[1] <= tap_next[1];
+      end
       discard <= discard_next;
       release_halves <= release_next;
       if (symbol_open) begin
