@@ -32,15 +32,16 @@ Run                                What it shows
 ``+test=reset_in_transfer``        ``rst_n`` and then ``presetn`` in each ``pclk`` cycle of a read and a write (R7, C3)
 =================================  ============================================================================
 
-Figures from ``signoff run signoff/hic.toml --only lock,design,bench,mutants,coverage`` at the frozen RTL
-(commit ``5517185``): all twelve runs pass, ``symbol_cycles`` 69,120 and ``latency_cycles`` 23,827. Mutants:
-27 of 30 caught over all modules and 20 of 20 in control logic. Coverage: 96.9% of lines and 95.1% of
-branches. CI runs the same command on every landing.
+Figures from ``signoff run signoff/hic.toml --only design,bench,mutants,coverage`` at commit ``26aa20d``, the
+frozen RTL with the input queue and the sequencer records loading only when they change: all twelve runs pass,
+``symbol_cycles`` 69,120 and ``latency_cycles`` 23,827. Mutants: 27 of 30 caught over all modules and 19 of 20
+in control logic. Coverage: 96.9% of lines and 95.2% of branches. CI runs the same command, with the lock, on
+every landing.
 
 Surviving mutants
 -----------------
 
-None of the three survivors changes a port, so no testbench can catch them.
+None of the four survivors changes a port, so no testbench can catch them.
 
 =====================================================  ========================================================
 Mutant                                                 Why no port shows it
@@ -48,6 +49,9 @@ Mutant                                                 Why no port shows it
 ``hic_input``: ``slot_member`` stuck at 1              The metric sum is reloaded by a symbol's first sample and
                                                        read at its last, and every sample between belongs to
                                                        the symbol, so the condition never changes a value.
+``hic_error``: ``member`` stuck at 1 in the metric     The same holds for the error unit's own copy of the
+                                                       flag: a symbol's first sample reloads the sum, and no
+                                                       sample outside a symbol is its last.
 ``u_back.inversion_enable`` stuck at 1 at the gate     The inversion is clocked while idle. Its registers only
                                                        change while it runs, so only power changes.
 ``u_back.inversion_enable`` never reset                The enable reloads from a signal that is low during
@@ -90,7 +94,7 @@ Known gaps
 Netlist checks of our own
 -------------------------
 
-Sign-off simulates the bench on the synthesized and the final netlist. Three checks that it does not make run
+Sign-off simulates the bench on the synthesized and the final netlist. Four checks that it does not make run
 on the final netlist from ``make signoff``, and each is seen to fail on a bad input from ``tests/cases/``:
 
 ==============================  ==============================================================================
@@ -104,6 +108,9 @@ Check                           What it shows
 ``make idle-power``             The bench's idle and workload runs on the final netlist (Verilator), activity
                                 over 10,000 idle cycles and two steady symbols, typical corner with sign-off's
                                 parasitics: idle standard-cell power against 15% of the workload's.
+``make check-views``            The hand-off views against the layout: the abstract's size, pins and layers
+                                against the database, and each timing model's setup, hold and clock-to-output
+                                against a timing run of the LVS netlist on the same SPEF, within 5 ps.
 ==============================  ==============================================================================
 
 The two Icarus runs give every flop a 100 ps clock-to-output delay in a copy of the kit's cell models, made in
