@@ -13,7 +13,9 @@ bit-exact. Where a figure was first estimated in the plan, it is derived again h
 
 The RTL is frozen at commit ``5517185``. The outline was fixed from the area measured then (see the floorplan
 document). A later RTL change needs a reason from a report, a review finding or a failing test, written in
-its commit.
+its commit. One change has followed, for the idle power that the layout measured (commit ``26aa20d``): the
+input queue and the sequencer's window and tap records load only when their next state differs, which is the
+same function with a clock gate that stays off between samples.
 
 Notation
 --------
