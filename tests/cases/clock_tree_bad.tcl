@@ -18,5 +18,5 @@ for { set index 0 } { $index < 4 } { incr index } {
 }
 say "Delay cells added ahead of $sink"
 
-# a clock-path transition limit of 0.2 ns, which the root clock gates' outputs exceed at the slow corner
-set_max_transition -clock_path 0.2 $clk
+# a clock-path transition limit of 0.05 ns, which every clock gate output exceeds at the slow corner
+set_max_transition -clock_path 0.05 $clk
