@@ -8,11 +8,12 @@ bins leave at the east edge, so the front (input stage, prefilter, lane, error u
 west half and the transform engine, inversion and canceller in the east half, next to the working set and the
 spectrum memory.
 
-.. image:: images/hic_placed.png
+.. image:: images/hic_units.png
    :width: 640
 
-The picture is the placed design of the run ``place_booth`` in the run records. The upright lines are the TopMetal1
-supply straps, which are also the block's supply pins.
+The picture is the final layout of run ``signoff_final`` with its standard cells coloured by unit (``make
+images``). Cells with flat names take the unit that most of their neighbours hold, and clock cells that of the
+registers below them.
 
 Outline
 -------
@@ -169,20 +170,24 @@ about as quick as a full one. The spread then comes from the loads and wires tha
 branches whose gate holds a few registers only, which are the earliest.
 
 The clock tree check (``make check-clock-tree``) reads each sink's arrival midway between its early and late
-paths under the mode's 5% derates, which is the nominal insertion delay that the chip balances against. At the
-tree stage the figures are:
+paths under the mode's 5% derates, which is the nominal insertion delay that the chip balances against. On the
+layout of run ``signoff_final`` the figures are:
 
-===============================  ============  ===========  ===========  ==========
-Figure                           slow (ns)     typ (ns)     fast (ns)    Limit (ns)
-===============================  ============  ===========  ===========  ==========
-insertion, latest sink           2.49          1.78         1.36         2.7
-skew, SRAM clock pins included   0.49          0.37         0.29         0.6
-===============================  ============  ===========  ===========  ==========
+=========================================  ===========  ===========  ===========  ==========
+Figure                                     slow (ns)    typ (ns)     fast (ns)    Limit (ns)
+=========================================  ===========  ===========  ===========  ==========
+insertion at the tree stage                2.38         1.68         1.27         2.7
+skew at the tree stage                     0.40         0.29         0.22         0.6
+insertion, routed                          2.14         1.38         0.94         2.7
+skew, routed, SRAM clock pins included     0.56         0.38         0.26         0.6
+=========================================  ===========  ===========  ===========  ==========
 
-The routed figures are in the run records. The router takes long clock nets to Metal4 and above, whose
-resistance in the flow's table is a quarter of Metal2's, so routed insertion comes out below the estimate.
+The router takes long clock nets to Metal4 and above, whose resistance in the flow's table is a quarter of
+Metal2's, so routed insertion comes out below the estimate. The skew grows instead, because the SRAM clock pins
+gain most, and the earliest sink is an SRAM clock pin 0.30 ns ahead of the register mean. That leaves 0.04 ns
+of the skew limit at slow.
 
-An SRAM clock pin hangs on a mid buffer in place of a leaf, so it is clocked about one leaf stage (0.1 to 0.2 ns)
+An SRAM clock pin hangs on a mid buffer in place of a leaf, so it is clocked about one leaf stage (0.1 to 0.3 ns)
 ahead of the registers around it. Data into an SRAM then leaves its flops after the SRAM has sampled. The SRAM
 inputs' hold times at slow (0.85 to 0.99 ns) are still far longer than that, so most of the hold margin there is
 made up by delay cells, which the routed repair adds on the nets into the SRAMs. The SRAM read path gains the same
@@ -199,6 +204,12 @@ is why the gates sit directly on the root nets and the root net tree uses ``sg13
 is built the same way with its three gates on a short root net. Scan chain 0 holds the ``pclk`` flops alone,
 so no chain crosses between the two clocks. The tree is judged at the tree stage with
 ``make check-clock-tree-cts`` and on the routed layout with ``make check-clock-tree``.
+
+.. image:: images/hic_clock_tree.png
+   :width: 640
+
+The clock picture is the same layout, with the free-running nets in red, the gated ones in blue and the gates
+in black.
 
 Scan
 ----
