@@ -31,8 +31,7 @@ yet or has not passed.
        block). Outputs come from flops, inputs reach a flop through at most their enable logic.
      - bench backpressure (random ``bin_ready`` with single-cycle drops, 382 bins a symbol in order), port
        timing at sign-off
-     - bench passes, port budgets met at sign-off; two bin output registers sit 0.51 ns from the clock mean
-       against 0.5 ns (run ``signoff_eco``), open
+     - bench passes, port budgets and port skew met at sign-off (run ``signoff_final``)
    * - R2
      - In the last stage butterfly ``b`` writes bins ``k`` and ``k + 1024``. For ``k`` = 478 to 546 both are
        sideband bins, so 69 cycles need two writes to the single-port spectrum memory.
@@ -101,8 +100,8 @@ yet or has not passed.
      - Macro clock pins up to 0.3 ns early within the skew limit, one delay cell for each DIN and ADDR pin
        budgeted at the pin rows, read path corrected to 1.26 ns of margin.
      - hold at sign-off (slow and fast, both modes), clock-tree report of macro offset and skew
-     - macro pins 0.1 to 0.3 ns ahead (``flow/macro_clock.tcl``), hold repaired on the routed layout; two
-       bank address inputs miss by 0.015 ns at fast (``runs/signoff_freeze.rst``), open
+     - SRAM clock pins 0.11 to 0.30 ns ahead on mid buffers (``doc/floorplan.rst``, clocking), hold met at
+       every corner in both modes after the routed repair (run ``signoff_final``)
    * - R10
      - Tap loop with scan flops: 8.56 ns of logic. Read mux, add and saturation (7.5 ns), the leak shifter
        (0.84 ns) and a write mux (0.21 ns) leave 0.01 ns for wire.
@@ -110,7 +109,7 @@ yet or has not passed.
      - Leak as a registered one-hot select, a clock gate for each tap in place of the write mux, one lane
        synthesized at the slow corner first.
      - ``runs/lane_synthesis.rst``, setup at sign-off (slow)
-     - setup met at sign-off on the frozen layout (run ``signoff_eco``), with 0.4 ns kept after the tree
+     - setup met at sign-off (run ``signoff_final``), with 0.4 ns kept after the tree
    * - C1
      - The tap job halves in all 11 stages. A spike of 32,767 gives 16 in every bin, so the equalizer response
        keeps about four significant bits. The echo taps of a two-path channel fall below one bit and the
@@ -204,14 +203,14 @@ yet or has not passed.
        between the early and late paths under the 5% derates, as the chip balances against it.
      - ``make check-clock-tree-cts`` at the tree stage, ``make check-clock-tree`` on the routed layout, all
        corners and modes
-     - open until the full run
+     - insertion 2.38 ns at the tree stage and 2.14 ns routed at slow (run ``signoff_final``)
    * - K2
      - The spread over registers (0.38 ns) leaves out the SRAM clock pins, which sit up to 0.25 ns early, so
        the skew over all sinks reaches 0.63 to 0.76 ns.
      - high
      - The check's skew includes the SRAM clock pins. SRAM pins hang on a mid buffer, one leaf stage early.
      - ``make check-clock-tree`` (skew over every ``clk`` sink, SRAM clock pins included)
-     - open until the full run
+     - 0.56 ns routed at slow, 0.04 ns inside the limit (run ``signoff_final``)
    * - K3
      - The early SRAM clock covers 6 to 32% of the 0.85 to 0.99 ns hold at the SRAM inputs, not most of it;
        about 900 input pins need a delay cell each.
@@ -219,13 +218,13 @@ yet or has not passed.
      - Wording corrected. Hold at the SRAM inputs is repaired with delay cells after the tree and on the
        routed layout.
      - hold at sign-off, slow and fast, both modes
-     - open until the full run
+     - hold met at every corner in both modes (run ``signoff_final``)
    * - K4
      - A gate's enable is launched at full insertion and must settle about 0.6 ns earlier, at the gate.
      - medium
      - Clock gating checks are timed with the rest and repaired after the tree (0.4 ns setup margin).
      - setup at sign-off (clock gating checks included)
-     - open until the full run
+     - setup met at every corner in both modes (run ``signoff_final``)
    * - K5
      - The routed-layout credit of 0.45 ns came from another layout and bounds neither the latest register nor
        the spread.
@@ -238,7 +237,7 @@ yet or has not passed.
      - medium
      - Chain 0 holds the ``pclk`` flops alone, stated in the clocking section.
      - ``make scan-shift`` (all eight chains), crossings at sign-off
-     - open until the full run
+     - crossings pass at sign-off, scan shift passes (run ``signoff_final``)
    * - K7
      - The section said that every sink sees three buffers while SRAMs hang on mid buffers, and gave ``pclk`` a
        full H-tree.
@@ -258,4 +257,4 @@ yet or has not passed.
      - The idle figure comes from ``make idle-power`` on the final layout. Registers with a reset use the
        flop's asynchronous reset, which acts with the gate off.
      - ``make idle-power``, ``make four-state``
-     - open until the full run
+     - idle 2.10 mW against 17.80 mW, 11.8%; four-state passes (run ``signoff_final``)
