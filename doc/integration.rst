@@ -5,8 +5,8 @@ The canceller is delivered as one flat hard block, ``hic``, for the IHP SG13G2 P
 1,844.64 um, holds seven kit SRAMs, and runs on a 100 MHz core clock ``clk`` and an asynchronous 50 MHz APB
 clock ``pclk``. Its signal pins sit on the four edges by interface, its supply pins are TopMetal1 straps across
 the whole block, and TopMetal2 is left to the chip grid. What the ports do is specified in the interface
-document. Figures that depend on the layout come from run ``signoff_eco``, and each table that holds them names
-that run. That layout is not signed off, and the README lists what is still open.
+document. Figures that depend on the layout come from run ``signoff_final``, the final layout, and each table
+that holds them names that run. That layout passes sign-off at every corner and in both modes.
 
 Outline and placement
 ---------------------
@@ -27,11 +27,11 @@ they are evenly spaced with no other pin between them. The flow places each pin 
 within its edge's window, so buses do not follow bit order.
 
 The tables of this section and the supply table under Supply and IR drop were printed from the abstract of run
-``signoff_eco`` by::
+``signoff_final`` by::
 
     python3 scripts/pin_map.py build/views/hic.lef
 
-They are replaced together from the abstract of the final run.
+They are replaced together whenever the abstract changes.
 
 West edge (27 pins)
 ~~~~~~~~~~~~~~~~~~~
@@ -39,33 +39,33 @@ West edge (27 pins)
 ================  ====  ======  ============  ===========  ==========
 Pins              Dir.  Layer   y first (um)  y last (um)  Pitch (um)
 ================  ====  ======  ============  ===========  ==========
-``sample_i[2]``   in    Metal3  604.38
-``sample_q[1]``   in    Metal3  608.58
-``sample_i[11]``  in    Metal3  609.42
-``sample_i[0]``   in    Metal3  610.26
-``sample_i[9]``   in    Metal3  611.94
-``sample_q[9]``   in    Metal3  615.30
-``sample_i[10]``  in    Metal3  616.14
-``sample_q[5]``   in    Metal3  616.98
-``sample_q[11]``  in    Metal3  620.34
+``sample_i[11]``  in    Metal3  625.38
+``sample_i[3]``   in    Metal3  626.22
 ``sample_i[1]``   in    Metal3  627.06
-``sample_q[6]``   in    Metal3  627.90
-``sample_q[3]``   in    Metal3  628.74
-``sample_i[3]``   in    Metal3  629.58
-``sample_q[4]``   in    Metal3  630.42
-``sample_q[0]``   in    Metal3  631.26
-``sample_q[7]``   in    Metal3  636.30
-``sample_q[2]``   in    Metal3  639.66
-``sample_i[8]``   in    Metal3  643.02
-``sample_i[5]``   in    Metal3  653.94
-``sample_i[4]``   in    Metal3  664.86
-``sample_i[7]``   in    Metal3  669.06
-``sample_q[10]``  in    Metal3  677.46
-``sample_i[6]``   in    Metal3  682.50
-``sample_q[8]``   in    Metal3  690.06
-``symbol_start``  in    Metal3  1,021.02
-``sample_ready``  out   Metal3  1,021.86
-``sample_valid``  in    Metal3  1,022.70
+``sample_i[6]``   in    Metal3  627.90
+``sample_i[9]``   in    Metal3  628.74
+``sample_i[4]``   in    Metal3  629.58
+``sample_i[8]``   in    Metal3  630.42
+``sample_i[2]``   in    Metal3  631.26
+``sample_i[7]``   in    Metal3  632.10
+``sample_q[11]``  in    Metal3  632.94
+``sample_i[5]``   in    Metal3  633.78
+``sample_q[10]``  in    Metal3  634.62
+``sample_i[10]``  in    Metal3  635.46
+``sample_i[0]``   in    Metal3  636.30
+``sample_q[2]``   in    Metal3  647.22
+``sample_q[4]``   in    Metal3  648.06
+``sample_q[6]``   in    Metal3  648.90
+``sample_q[1]``   in    Metal3  650.58
+``sample_q[0]``   in    Metal3  654.78
+``sample_q[3]``   in    Metal3  656.46
+``sample_q[7]``   in    Metal3  661.50
+``sample_q[9]``   in    Metal3  673.26
+``sample_q[8]``   in    Metal3  679.14
+``sample_q[5]``   in    Metal3  705.18
+``symbol_start``  in    Metal3  837.06
+``sample_valid``  in    Metal3  838.74
+``sample_ready``  out   Metal3  840.42
 ================  ====  ======  ============  ===========  ==========
 
 East edge (45 pins)
@@ -74,51 +74,51 @@ East edge (45 pins)
 =================  ====  ======  ============  ===========  ==========
 Pins               Dir.  Layer   y first (um)  y last (um)  Pitch (um)
 =================  ====  ======  ============  ===========  ==========
-``bin_index[2]``   out   Metal3  944.58
-``bin_index[7]``   out   Metal3  961.38
-``bin_index[4]``   out   Metal3  962.22
-``bin_index[1]``   out   Metal3  964.74
-``bin_index[5]``   out   Metal3  965.58
-``bin_index[10]``  out   Metal3  973.98
-``bin_index[3]``   out   Metal3  974.82
-``bin_i[0]``       out   Metal3  975.66
-``bin_index[0]``   out   Metal3  976.50
-``bin_index[6]``   out   Metal3  977.34
-``bin_index[8]``   out   Metal3  981.54
-``bin_index[9]``   out   Metal3  982.38
-``bin_ready``      in    Metal3  985.74
-``bin_valid``      out   Metal3  986.58
-``bin_i[2]``       out   Metal3  1,003.38
-``bin_i[14]``      out   Metal3  1,005.90
-``bin_q[0]``       out   Metal3  1,006.74
-``bin_i[5]``       out   Metal3  1,013.46
-``bin_q[14]``      out   Metal3  1,014.30
-``bin_i[15]``      out   Metal3  1,015.14
-``bin_q[15]``      out   Metal3  1,015.98
-``bin_q[1]``       out   Metal3  1,016.82
-``bin_q[2]``       out   Metal3  1,020.18
-``bin_q[5]``       out   Metal3  1,021.02
-``bin_i[13]``      out   Metal3  1,026.90
-``bin_i[1]``       out   Metal3  1,027.74
-``bin_i[6]``       out   Metal3  1,028.58
-``bin_q[13]``      out   Metal3  1,029.42
-``bin_q[6]``       out   Metal3  1,047.06
-``bin_i[11]``      out   Metal3  1,047.90
-``bin_i[3]``       out   Metal3  1,052.94
-``bin_q[10]``      out   Metal3  1,055.46
-``bin_q[3]``       out   Metal3  1,057.14
-``bin_q[4]``       out   Metal3  1,057.98
-``bin_i[12]``      out   Metal3  1,059.66
-``bin_i[4]``       out   Metal3  1,060.50
-``bin_i[7]``       out   Metal3  1,061.34
-``bin_i[10]``      out   Metal3  1,068.90
-``bin_i[8]``       out   Metal3  1,069.74
-``bin_q[11]``      out   Metal3  1,070.58
-``bin_q[7]``       out   Metal3  1,071.42
-``bin_q[8]``       out   Metal3  1,072.26
-``bin_q[12]``      out   Metal3  1,075.62
-``bin_i[9]``       out   Metal3  1,102.50
-``bin_q[9]``       out   Metal3  1,103.34
+``bin_index[8]``   out   Metal3  803.46
+``bin_valid``      out   Metal3  862.26
+``bin_index[7]``   out   Metal3  873.18
+``bin_index[0]``   out   Metal3  874.02
+``bin_index[5]``   out   Metal3  885.78
+``bin_index[6]``   out   Metal3  886.62
+``bin_index[1]``   out   Metal3  887.46
+``bin_ready``      in    Metal3  891.66
+``bin_index[9]``   out   Metal3  892.50
+``bin_index[10]``  out   Metal3  898.38
+``bin_index[4]``   out   Metal3  905.10
+``bin_index[3]``   out   Metal3  908.46
+``bin_index[2]``   out   Metal3  921.06
+``bin_q[1]``       out   Metal3  921.90
+``bin_i[0]``       out   Metal3  926.94
+``bin_i[14]``      out   Metal3  928.62
+``bin_i[1]``       out   Metal3  930.30
+``bin_q[0]``       out   Metal3  932.82
+``bin_q[2]``       out   Metal3  938.70
+``bin_i[2]``       out   Metal3  940.38
+``bin_i[6]``       out   Metal3  941.22
+``bin_q[14]``      out   Metal3  942.06
+``bin_q[15]``      out   Metal3  942.90
+``bin_i[10]``      out   Metal3  957.18
+``bin_q[10]``      out   Metal3  958.02
+``bin_i[15]``      out   Metal3  960.54
+``bin_q[9]``       out   Metal3  961.38
+``bin_q[12]``      out   Metal3  967.26
+``bin_i[12]``      out   Metal3  968.94
+``bin_i[13]``      out   Metal3  971.46
+``bin_q[13]``      out   Metal3  972.30
+``bin_i[11]``      out   Metal3  974.82
+``bin_q[3]``       out   Metal3  983.22
+``bin_i[3]``       out   Metal3  985.74
+``bin_i[9]``       out   Metal3  991.62
+``bin_q[5]``       out   Metal3  1,005.06
+``bin_q[8]``       out   Metal3  1,005.90
+``bin_i[8]``       out   Metal3  1,006.74
+``bin_i[7]``       out   Metal3  1,007.58
+``bin_q[11]``      out   Metal3  1,008.42
+``bin_q[6]``       out   Metal3  1,009.26
+``bin_i[4]``       out   Metal3  1,017.66
+``bin_q[4]``       out   Metal3  1,018.50
+``bin_i[5]``       out   Metal3  1,024.38
+``bin_q[7]``       out   Metal3  1,027.74
 =================  ====  ======  ============  ===========  ==========
 
 North edge (77 pins)
@@ -159,9 +159,9 @@ Pins               Dir.  Layer   x first (um)  x last (um)  Pitch (um)
 ``scan_in[1]``     in    Metal2  800.16
 ``clk``            in    Metal2  801.12
 ``scan_en``        in    Metal2  802.08
-``scan_in[2]``     in    Metal2  825.12
-``scan_in[3]``     in    Metal2  958.56
-``scan_in[4]``     in    Metal2  1,082.40
+``scan_in[2]``     in    Metal2  817.44
+``scan_in[3]``     in    Metal2  944.16
+``scan_in[4]``     in    Metal2  1,069.92
 ``pclk``           in    Metal2  1,140.96
 ``test_mode``      in    Metal2  1,141.92
 ``scan_out[7:0]``  out   Metal2  1,142.88      1,149.60     0.96
@@ -209,8 +209,9 @@ feed points (crossings of the same net)        340                   344
 =============================================  ====================  ====================
 
 The feed points are written to ``signoff/hic_sources.toml`` by ``make ir-sources``, which takes the pitch and
-offsets from the ``CHIP_GRID`` setting of the Makefile. For another chip grid we change that setting, write the
-points again and rerun sign-off.
+offsets from the ``CHIP_GRID`` setting of the Makefile. The sign-off of run ``signoff_final`` fed its IR-drop
+analysis from these 340 and 344 points. For another chip grid we change that setting, write the points again
+and rerun sign-off.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -223,10 +224,10 @@ points, against the locked 2.5%. The configuration cannot hold a tighter bar on 
 limits already set, so the 0.5% share rests on the measured figure below.
 
 =============================================  ====================  ====================
-Static IR drop, run ``signoff_eco``            ``VDD``               ``VSS``
+Static IR drop, run ``signoff_final``          ``VDD``               ``VSS``
 =============================================  ====================  ====================
-power of the sign-off workload                 24.1 mW               24.1 mW
-worst drop                                     0.040% (0.48 mV)      0.036% (0.43 mV)
+power of the sign-off workload                 17.6 mW               17.6 mW
+worst drop                                     0.026% (0.31 mV)      0.034% (0.41 mV)
 block's share                                  0.5% (6 mV)           0.5% (6 mV)
 =============================================  ====================  ====================
 
@@ -246,8 +247,9 @@ Clocks
 ``clk`` has a period of 10 ns and ``pclk`` of 20 ns, and in scan shift both run at 40 ns. The chip must
 treat the two as asynchronous. The only crossings inside are the APB handshake and the reset synchronizers,
 and the constraints bound each direction by 10 ns without a hold check. The chip delivers free-running clocks,
-because every clock gate sits inside the block. The tree of each clock is described in the floorplan document
-(Clocking).
+because every clock gate sits inside the block. Each clock pin drives a chain of ``sg13g2_buf_16`` and an H-tree
+of root nets, every register and SRAM clock pin sits one clock gate below its pin, and below each gate every
+register sees the same three buffers. The tree of each clock is described in the floorplan document (Clocking).
 
 For balancing with the other baseband blocks, the chip takes the mean clock arrival at the block's registers as
 the block's insertion delay. The port budgets count from the same mean. The table gives the arrivals from the
@@ -256,27 +258,27 @@ the early and late paths under the 5% derates. Shift mode gives the same figures
 without changing the tree.
 
 =================================================  =========  =========  =========  ==========
-Clock arrival, run ``signoff_eco``                 slow (ns)  typ (ns)   fast (ns)  Limit (ns)
+Clock arrival, run ``signoff_final``               slow (ns)  typ (ns)   fast (ns)  Limit (ns)
 =================================================  =========  =========  =========  ==========
-``clk`` register mean, the chip SDCs' latency      2.566      1.659      1.148
-``clk`` earliest sink                              2.088      1.354      0.944
-``clk`` latest sink                                3.154      2.006      1.420      2.7
-``clk`` skew                                       1.066      0.651      0.477      0.6
-``clk`` SRAM clock pins, earliest                  2.338      1.489      1.037
-``clk`` SRAM clock pins, latest                    2.709      1.736      1.211
-``clk`` latest sink behind a ``sg13g2_buf_4``      3.365      2.124      1.485      2.7
-``pclk`` register mean, the chip SDCs' latency     0.993      0.667      0.475
-``pclk`` earliest sink                             0.932      0.608      0.433
-``pclk`` latest sink                               1.010      0.683      0.487
-``clk`` pin capacitance (pF)                       0.100      0.092      0.084
-``pclk`` pin capacitance (pF)                      0.121      0.111      0.101
+``clk`` register mean, the chip SDCs' latency      1.801      1.144      0.771
+``clk`` earliest sink                              1.503      0.954      0.647
+``clk`` latest sink                                2.064      1.329      0.907      2.7
+``clk`` skew                                       0.562      0.375      0.259      0.6
+``clk`` SRAM clock pins, earliest                  1.503      0.954      0.647
+``clk`` SRAM clock pins, latest                    1.689      1.075      0.721
+``clk`` latest sink behind a ``sg13g2_buf_4``      2.141      1.376      0.935      2.7
+``pclk`` register mean, the chip SDCs' latency     1.312      0.858      0.601
+``pclk`` earliest sink                             1.252      0.819      0.575
+``pclk`` latest sink                               1.420      0.927      0.644
+``clk`` pin capacitance (pF)                       0.0195     0.0202     0.0212
+``pclk`` pin capacitance (pF)                      0.0199     0.0206     0.0215
 =================================================  =========  =========  =========  ==========
 
 The row behind a ``sg13g2_buf_4`` is what ``make check-clock-tree`` measures, with the mode SDC's driving cell
 in front of the pin. That cell makes every arrival later by the same amount and leaves the skew alone. This
-layout misses the specification's insertion and skew limits at the slow corner and the skew limit at the
-typical corner, because the tree builder padded the shallow branches with delay buffers (run record Clock-tree
-experiments on one placement). The chip must balance against the figures of the final run.
+layout meets the specification's insertion and skew limits at every corner and in both modes. The earliest
+sink is an SRAM clock pin, because an SRAM clock pin hangs on a mid buffer and is clocked about one leaf stage
+ahead of the registers. That sets the skew, which leaves 0.04 ns of the limit at the slow corner.
 
 The Liberty views carry the earliest and latest sink of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` (the rising values above), and every setup, hold and clock-to-output arc of a port
@@ -401,14 +403,14 @@ input of every flop and opens every clock gate through its SCE input, and ``test
 synchronizers. Each ``scan_out`` comes from an AND of its chain's last flop and ``scan_en``, so it stays low in
 function. In function both ``scan_en`` and ``test_mode`` must be low.
 
-======  ========  ================================  ==========================
-Chain   Clock     Holds                             Flops, run ``signoff_eco``
-======  ========  ================================  ==========================
+======  ========  ================================  ============================
+Chain   Clock     Holds                             Flops, run ``signoff_final``
+======  ========  ================================  ============================
 0       ``pclk``  the APB slave                     73
-1       ``clk``   westmost of seven strips          841
-2 to 6  ``clk``   the next strips, west to east     841 each
-7       ``clk``   eastmost strip                    838
-======  ========  ================================  ==========================
+1       ``clk``   westmost of seven strips          843
+2 to 6  ``clk``   the next strips, west to east     843 each
+7       ``clk``   eastmost strip                    839
+======  ========  ================================  ============================
 
 A full load takes as many shift cycles as the longest chain has flops. Every chain starts and ends near the
 scan pins on the south edge. The flow writes the flop order of each chain to ``scan_chains.txt`` in its reports
@@ -466,12 +468,12 @@ timing, at each corner      every setup, hold and clock-to-output arc against a 
 the fast view, and passes only when the check refuses the copy and names both.
 
 ================================================  ==============================
-``make check-views``, run ``signoff_eco``         Result
+``make check-views``, run ``signoff_final``       Result
 ================================================  ==============================
 abstract                                          pass, 173 pins
-LVS netlist                                       pass, 55,347 instances
+LVS netlist                                       pass, 56,640 instances
 timing, each corner                               pass, 442 arcs
-largest arc difference                            1.53 ps
+largest arc difference                            1.72 ps (typical corner)
 ================================================  ==============================
 
 Not checked

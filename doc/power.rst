@@ -1,12 +1,13 @@
 Power
 =====
 
-Most of the block only works while samples arrive. The equalizer lanes with the error unit and remodulator, the
-transform engine, the inversion, the canceller and the configuration registers each sit behind a root clock
-gate (``sg13g2_slgcp_1``) with further gates below it, and a gate is enabled only while its unit has work. The
-input stage, the sequencers, the gate enables, the bin output control and the ``pclk`` side stay on the
-free-running clocks, together with the clock pins of the ring, snapshot and spectrum memories. The working-set
-banks are clocked from the transform engine's gate.
+Most of the block only works while samples arrive. Every register and SRAM clock pin sits one clock gate
+(``sg13g2_slgcp_1``) below its clock pin, and a gate is enabled only while its registers have work. The gates
+that synthesis infers inside the equalizer lanes with the error unit and remodulator, the transform engine, the
+inversion, the canceller and the configuration registers are merged with the unit gates. The registers that
+must see every cycle (in the input stage and the sequencers, the gate enables, the bin output control and the
+``pclk`` side) sit behind always enabled gates, together with the clock pins of the ring, snapshot and
+spectrum memories. The working-set banks are clocked from the transform engine's gate.
 
 Idle is the state of the radio during a seek or on an analog-only station: the block is configured and
 enabled, but no samples arrive. The specification's limit is an idle standard-cell power of at most 15% of the
@@ -41,8 +42,8 @@ Run                 Window
 The idle window follows configuration after a reset. We expect the same state once traffic stops and the last
 symbol's bins have left, because every gate enable has then dropped, but no run measures idle after traffic.
 
-Activity is annotated on 180,392 of 180,448 pins (99.97%) in both windows, and the script fails below 90%.
-The 56 pins left are the inputs of the antenna diodes. Every loaded net carries parasitics. The gate-level
+Activity is annotated on 184,533 of 184,627 pins (99.95%) in both windows, and the script fails below 90%.
+The 94 pins left are the inputs of the antenna diodes. Every loaded net carries parasitics. The gate-level
 simulation has no delays, so glitches are not counted. The SRAM figures come from the kit's typical Liberty
 only, so they are estimates.
 
@@ -68,46 +69,69 @@ within 0.1%, or the script fails.
 Results
 -------
 
-The figures below come from the layout of run ``signoff_eco`` and sign-off's typical SPEF of that run. They are
-in mW at 1.20 V and 25 C.
+The figures below come from the layout of run ``signoff_final`` and sign-off's typical SPEF of that run. They
+are in mW at 1.20 V and 25 C.
 
 =======================  =========  ======  ===========  ======
 Part                     Idle       Share   Sustained    Share
 =======================  =========  ======  ===========  ======
-ungated clock tree       4.939      80.9%   4.948        20.0%
-gated clock trees        0.000      0.0%    6.125        24.8%
-registers                1.153      18.9%   6.980        28.2%
-combinational logic      0.000      0.0%    6.668        27.0%
-leakage                  0.013      0.2%    0.013        0.1%
-standard cells           6.105              24.734
+ungated clock tree       1.377      65.6%   1.426        8.0%
+gated clock trees        0.425      20.2%   3.169        17.8%
+registers                0.286      13.6%   6.242        35.1%
+combinational logic      0.000      0.0%    6.955        39.1%
+leakage                  0.011      0.5%    0.012        0.1%
+standard cells           2.099              17.804
 SRAMs                    0.004              2.808
 =======================  =========  ======  ===========  ======
 
-Idle standard-cell power is 24.7% of the sustained figure, against the specification's 15%, so the block
-misses the target. The two symbols of the workload window, measured apart, give 24.736 and 24.765 mW, so the
+Idle standard-cell power is 11.79% of the sustained figure, against the specification's 15%, so the block
+meets the target. The two symbols of the workload window, measured apart, give 17.800 and 17.833 mW, so the
 sustained figure does not depend on which symbol is taken.
 
 Where the idle power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every clock gate stays off for the whole idle window, and no combinational cell switches. All of the idle
-figure is the free-running part of the design:
+Every gate of a unit stays off for the whole idle window, and no combinational cell switches. The idle figure
+is the free-running part of the trees and the few branches whose gate stays enabled:
 
-=====================================================  ======  ==========
-Cells (idle, run ``signoff_eco``)                      Count   Power (mW)
-=====================================================  ======  ==========
-``sg13g2_buf_16`` buffers of the free-running trees    224     4.675
-dummy loads and buffers that drive nothing             44      0.190
-root gates                                             50      0.074
-registers on a free-running clock                      271     1.153
-=====================================================  ======  ==========
+=======================================================  ======  ==========
+Cells (idle, run ``signoff_final``)                      Count   Power (mW)
+=======================================================  ======  ==========
+buffers of the free-running trees (42 ``sg13g2_buf_8``)  52      1.096
+dummy loads and buffers that drive nothing               22      0.011
+clock gates on the root nets                             170     0.287
+buffers and nets below the gates that stay enabled       \-      0.425
+registers behind the gates that stay enabled             70      0.286
+=======================================================  ======  ==========
 
-The registers on the free-running clock are mostly those of the sequencer (100) and the input stage (89), which
-stay clocked so that a sample can be taken in any cycle. The buffers are the problem. In this layout every register sits behind a
-unit gate and a group gate with trees of their own, so the tree builder pads the shallow free-running branches with delay
-buffers to balance them against the gated branches, and those buffers toggle every cycle. At 24.73 mW of
-sustained power the limit is 0.15 x 24.73 = 3.71 mW, so idle must lose 2.4 mW, about half of the free-running
-buffers' power.
+The gate row also holds the switching power of the gate outputs (0.017 mW), which the row below it counts as
+well, so the rows add up to slightly more than the idle figure.
+
+.. image:: images/hic_clock_tree.png
+   :width: 640
+
+The picture shows the clock nets of the same layout, with the free-running trees in red, the gated trees in
+blue and the gates in black. The red part is the root chain from the clock pins on the south edge and the
+H-tree of root nets that feeds the gates.
+
+The 70 registers that stay clocked are state that must see every cycle, so that a sample or a transfer can be
+taken at once. They are spread over the sequencer, the input stage, the engine's control, the configuration
+registers, the bin output and the APB handshake. In run ``signoff_eco`` the idle figure was 6.105 mW, and three
+changes brought it down:
+
+* Every register now sits one gate below the root, with the same three buffers below each gate. The tree
+  builder then has no shallow branches to pad, whereas the nested gates of run ``signoff_eco`` left 224
+  ``sg13g2_buf_16`` on the free-running trees, which drew 4.675 mW while idle.
+* The root chain places a ``sg13g2_buf_16`` every 800 um and the H-tree of root nets a buffer every 450 um,
+  mostly ``sg13g2_buf_8``. The wide spacing keeps the count low and the smaller buffer keeps each one cheap, so
+  the 52 buffers of both free-running trees draw 1.096 mW.
+* The two input queue entries and the sequencer's window and tap records loaded their next state in every
+  cycle, which kept 196 registers clocked in run ``signoff_clock``. Since commit ``26aa20d`` they load only
+  when the next state differs, so their gates stay off while idle. The registers that stay clocked now draw
+  0.286 mW, against 1.153 mW in run ``signoff_eco``.
+
+At 17.80 mW of sustained power the limit is 0.15 x 17.80 = 2.67 mW, which leaves 0.57 mW of margin to the
+idle figure.
 
 Figures for integration
 -----------------------
@@ -118,20 +142,20 @@ the current it draws from the 1.20 V supply.
 =========================================  ==========  ============  ==============================
 Mode                                       Power (mW)  Current (mA)  Source
 =========================================  ==========  ============  ==============================
-idle (configured, enabled, no samples)     6.11        5.1           measured
-reception at 744,187.5 samples/s           11.2        9.3           estimate
-sustained, a sample every 32 cycles        27.5        23.0          measured
+idle (configured, enabled, no samples)     2.10        1.8           measured
+reception at 744,187.5 samples/s           6.51        5.4           estimate
+sustained, a sample every 32 cycles        20.6        17.2          measured
 scan shift at 25 MHz                       \-          \-            not measured
 =========================================  ==========  ============  ==============================
 
 The reception figure is derived, not simulated. At the specified input rate a sample arrives every 134.37
 cycles, so a symbol lasts 290,249 cycles instead of 69,120. The gated units do the same work for each symbol at
-any rate, so we spread the workload's energy above idle over the longer symbol. That energy is 12.88 uJ a symbol
+any rate, so we spread the workload's energy above idle over the longer symbol. That energy is 10.86 uJ a symbol
 in the standard cells and 1.94 uJ in the SRAMs, and the reception power is
 
     P = P(idle) + (P(sustained) - P(idle)) x 69,120 / 290,249
 
-which gives 10.54 mW in the standard cells and 0.67 mW in the SRAMs. The decimator delivers samples at this rate,
+which gives 5.84 mW in the standard cells and 0.67 mW in the SRAMs. The decimator delivers samples at this rate,
 so this is the figure to budget for digital reception. The sustained figure is the worst case, in which
 samples arrive as fast as the block takes them.
 
