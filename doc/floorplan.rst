@@ -217,7 +217,7 @@ Scan
 Every flop becomes a scan flop before the grid is built, and its scan enable, like the test enable of every
 clock gate, is tied to ``scan_en``. The chains are stitched after the first global placement, by location.
 Chain 0 holds the 73 ``pclk`` flops. The ``clk`` flops are split into seven strips from west to east, one
-chain each (839 or 840 flops). A chain runs north through the west half of its strip and back south through
+chain each (843 flops, and 839 in the last). A chain runs north through the west half of its strip and back south through
 the east half, turning in 50 um bands, so that it starts and ends near the scan pins on the south edge. No
 chain ends on the first stage of a synchronizer. The flow writes the order of each chain to
 ``scan_chains.txt`` in its reports.
