@@ -17,6 +17,19 @@ at ``-j 6``, and the views and own checks followed. The sign-off ended:
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The own checks that followed all passed, and each refused its bad input, so ``make signoff`` exited 0 after
+102 minutes:
+
+::
+
+    clock_tree: PASS at every corner and mode
+    utilization: PASS, 51.080% of the core (2384113.7 um2 of cells and macros), limit 52.0% plus 1.0 points of tolerance
+    topmetal2: PASS, TopMetal2 shapes 0, TM2.bR violations 0
+    scan_shift: PASS 8 chains of 73 843 843 843 843 843 843 839 flops as in scan_chains.txt, marker and pattern intact
+    four_state: PASS sample_ready, bin_valid, apb_ready, apb_slverr, apb_rdata and scan_out known in 256 idle cycles after a 80 ns reset
+    IDLE POWER PASS: idle 2.099 mW, sustained 17.804 mW, ratio 11.79% (limit 15%), annotated pins 99.95% or more
+    check_views: PASS, layout and 3 corners
+
 The routed repair's hold check found +0.07 ns at fast after the reroute, above its 25 ps margin, so no second
 round ran.
 
