@@ -1,17 +1,7 @@
 # Hand-off views against the routed database: files, abstract LEF, Liberty headers and the chip's SDCs
 set views $::env(HIC_VIEWS_DIR)
 set corners $::env(HIC_VIEWS_CORNER_NAMES)
-set report [open $::env(HIC_VIEWS_REPORT) w]
-set failures {}
-proc say { line } {
-  puts $line
-  puts $::report $line
-  flush $::report
-}
-proc fail { line } {
-  lappend ::failures $line
-  say "FAIL $line"
-}
+source [file join [file dirname [info script]] check_report.tcl]
 say "Hand-off views in $views against $::env(HIC_VIEWS_ODB)"
 
 read_db $::env(HIC_VIEWS_ODB)

@@ -3,17 +3,7 @@ set corner $::env(HIC_VIEWS_CORNER)
 set corner_name $::env(HIC_VIEWS_CORNER_NAME)
 set views $::env(HIC_VIEWS_DIR)
 set liberty_file [file join $views lib/hic_$corner_name.lib]
-set report [open $::env(HIC_VIEWS_REPORT) w]
-set failures {}
-proc say { line } {
-  puts $line
-  puts $::report $line
-  flush $::report
-}
-proc fail { line } {
-  lappend ::failures $line
-  say "FAIL $line"
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # tolerance
 # The view and this run use the same timer, Liberty and SPEF, so setup and hold agree to the view's five
