@@ -15,3 +15,4 @@ hybrid FM IBOC signal ahead of OFDM demodulation, as one flat block on IHP SG13G
    design_review
    integration
    power
+   release
