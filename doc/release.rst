@@ -4,10 +4,11 @@ Release 1.0
 Release 1.0 of the host interference canceller is the layout of run ``signoff_final``: ``make signoff`` from a
 clean clone of commit ``dbce5a9`` with an empty ``build/``. Sign-off ended SIGNOFF PASS with every check
 passed, and every own check of ``make own-checks`` passed along with the bad input that it must refuse. The
-release bars were then run once on the same layout (``signoff run signoff/hic.toml --release``), from commit
-``956305a``, which differs from ``dbce5a9`` only in documents and an empty pending list. A later commit moved
-the views checks' report procedures into ``scripts/check_report.tcl``; ``make check-views`` and its bad input
-were run again on the same layout with the same results. RELEASE_VERDICT
+release bars were then run on the same layout (``signoff run signoff/hic.toml --release``, run
+``signoff_release``) from commit ``d89a310`` and ended SIGNOFF PASS with 30 checks passed. That commit differs
+from ``dbce5a9`` in documents, the empty pending list, the record of ``signoff_final`` and the views checks'
+report procedures, which moved into ``scripts/check_report.tcl``. ``make check-views`` and its bad input were
+run again on the same layout with the same results.
 
 What the release holds
 ----------------------

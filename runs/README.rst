@@ -21,6 +21,7 @@ Run                  Stage reached               WNS (ns)    TNS (ns)   Hold (ns
 ``clock_structure``  clock tree, nine versions   +0.400      0          +0.050      \-        \-     \-
 ``signoff_clock``    sign-off                    +0.119      0          +0.044      0         0      864,028
 ``signoff_final``    sign-off, SIGNOFF PASS      +0.026      0          +0.074      0         0      873,269
+``signoff_release``  release bars, SIGNOFF PASS  +0.026      0          +0.074      0         0      873,269
 ===================  ==========================  ==========  =========  ==========  ========  =====  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there.

@@ -17,10 +17,11 @@ edge, ring 2 and the two working-set banks along the south edge, the snapshot me
 
 Release 1.0 is signed off. Its figures come from run `signoff_final` (`runs/signoff_final.rst`), one
 `make signoff` from a clean clone of commit `dbce5a9` with an empty `build/`: sign-off ended **SIGNOFF PASS**
-with every check passed, and every own check passed with the bad input that it must refuse. The pending list
-is empty. The later commits change documents, and move the views checks' report procedures into a shared file, which
-was run again on the same layout; `doc/release.rst` gives what the release holds, the
-`--release` verdict and the known weaknesses.
+with every check passed, and every own check passed with the bad input that it must refuse. The release bars
+(`signoff run signoff/hic.toml --release`, run `signoff_release`) also ended SIGNOFF PASS on that layout. The
+pending list is empty. Later commits change documents, the run record and the views checks' shared report
+procedures (run again on the same layout). `doc/release.rst` gives what the release holds and its known
+weaknesses.
 
 ## Targets and results
 
