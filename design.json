@@ -29,6 +29,7 @@
     "rtl/hic_sequencer.sv",
     "rtl/hic_back.sv",
     "rtl/hic_apb.sv",
+    "rtl/hic_revision.sv",
     "rtl/hic_regs.sv",
     "rtl/hic.sv"
   ],

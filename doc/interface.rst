@@ -303,6 +303,11 @@ of symbol 5, and symbol 6 is processed with 3 throughout.
      - RO
      - constant
      - bits 7:0 LANES, bits 31:8 0x484943 (0x48494301 at ``LANES = 1``)
+   * - 0x30
+     - REVISION
+     - RO
+     - constant
+     - bits 7:0 METAL, bits 15:8 MINOR, bits 23:16 MAJOR (0x00010100 in release 1.1)
 
 The reset values of SPIKE, MODULUS, AMPLITUDE and CLIP are those of the specification's Registers table, which
 are set from the model's suppression run. SPIKE_INDEX resets to ``L / 2``.
@@ -311,6 +316,8 @@ Reserved bits read as zero and ignore writes, and a write with reserved bits set
 SPIKE_VALUE reads back in bits 15:0 without sign extension. AMPLITUDE is accepted up to 32,767, but the host
 saturates above 19,894. METRIC is loaded when the error of a symbol's position 2,159 is done, and SYMBOLS and
 DROPPED count up by one at each event.
+REVISION reads 0x00010100 in release 1.1, and its METAL field goes up with each metal-only revision of the
+layout. A write to it ends with ``apb_slverr``, as for the other read-only registers.
 
 SPIKE_VALUE and SPIKE_INDEX load the taps only at a restart (core reset, or a strobe that latches
 ``ENABLE = 1`` after ``ENABLE = 0``). From every strobe on they also set the target of the tap leak, and

@@ -443,12 +443,17 @@ Address  Name        Access  Reset     Fields
 0x24     SYMBOLS     RO      0         bits 15:0 symbols whose last bin has left, wrapping
 0x28     DROPPED     RO      0         bits 15:0 dropped symbols, wrapping
 0x2C     ID          RO      const     bits 7:0 LANES, bits 31:8 0x484943
+0x30     REVISION    RO      const     bits 7:0 METAL, bits 15:8 MINOR, bits 23:16 MAJOR (0x010100 in 1.1)
 =======  ==========  ======  ========  ==================================================================
 
 Reserved bits read as zero and ignore writes. Registers read back their pending value. An access to any other
 address, an access with ``apb_addr[1:0]`` not zero, a write to a read-only register, a write of SPIKE with
 ``SPIKE_VALUE = 0`` or ``SPIKE_INDEX >= L``, and any access while the core is in reset end with ``apb_slverr``
 and have no effect. SPIKE_INDEX resets to ``L / 2`` (the table shows ``LANES = 1``) and SPIKE_VALUE to 30,720.
+
+REVISION names the layout. MAJOR and MINOR are the release (1.1 reads 0x010100), and METAL counts the
+metal-only revisions made on that release's base layers. Every REVISION bit is driven by a tie cell of its own
+with a tie cell of the other value beside it, so a new METAL value is a change in metal only.
 
 With ``ENABLE = 0`` in the active set, accepted samples are dropped without being equalized, no symbol opens,
 and a strobe that latches ``ENABLE = 0`` drops the open symbol. Work already queued (a pending window job, its

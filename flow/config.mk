@@ -53,6 +53,7 @@ export HIC_CLOCK_GATE_MIN_FLOPS = 4
 export DIE_AREA = 0 0 2581.92 1844.64
 export CORE_AREA = 10.08 11.34 2571.84 1833.30
 export MAKE_TRACKS = $(HIC_ROOT)/flow/tracks.tcl
+export PRE_FLOORPLAN_TCL = $(HIC_ROOT)/flow/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(HIC_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(HIC_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL = $(HIC_ROOT)/flow/rows.tcl

@@ -3,6 +3,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# revision ties
+# The REVISION bits are tie cells of the RTL's own, and the constant must stay a wire into the read logic.
+setattr -set keep 1 t:sg13g2_tiehi t:sg13g2_tielo
+
 # register arrays
 # Unpacked arrays arrive from read_slang as memories. We map them to flops here, one word at a time, because
 # the memory passes in synth would drop constant bit lanes and fold the words into one wide word, and the flops

@@ -26,6 +26,27 @@ RESET_AMPLITUDE = 18_655
 RESET_CLIP = 16384
 RESET_CANCEL = 13
 
+IDENTITY = 0x484943
+REVISION_MAJOR = 1
+REVISION_MINOR = 1
+REVISION_METAL = 0
+
+# register map: address, access
+REGISTERS = {
+    "CONTROL": (0x00, "RW"),
+    "ADAPT": (0x04, "RW"),
+    "SPIKE": (0x08, "RW"),
+    "MODULUS": (0x0C, "RW"),
+    "AMPLITUDE": (0x10, "RW"),
+    "CLIP": (0x14, "RW"),
+    "CANCEL": (0x18, "RW"),
+    "METRIC": (0x20, "RO"),
+    "SYMBOLS": (0x24, "RO"),
+    "DROPPED": (0x28, "RO"),
+    "ID": (0x2C, "RO"),
+    "REVISION": (0x30, "RO"),
+}
+
 STIMULUS_RESET_BIT = 31
 STIMULUS_STROBE_BIT = 24
 
@@ -114,6 +135,14 @@ class Config:
             self.cancel_shift,
             0,
         ]
+
+
+def id_word(lanes):
+    return (IDENTITY << 8) | lanes
+
+
+def revision_word(metal=REVISION_METAL):
+    return (REVISION_MAJOR << 16) | (REVISION_MINOR << 8) | metal
 
 
 def reset_config(lanes):

@@ -47,6 +47,7 @@ module hic_regs #(
   localparam logic [7:0] ADDRESS_SYMBOLS = 8'h24;
   localparam logic [7:0] ADDRESS_DROPPED = 8'h28;
   localparam logic [7:0] ADDRESS_ID = 8'h2C;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h30;
 
   // reset values
   localparam logic [3:0]  RESET_STEP = 4'd6;
@@ -59,6 +60,7 @@ module hic_regs #(
   localparam logic [4:0]  RESET_CANCEL_SHIFT = 5'd13;
 
   localparam logic [23:0] IDENTITY = 24'h484943;
+  localparam logic [23:0] REVISION = {hic_revision::MAJOR, hic_revision::MINOR, hic_revision::METAL};
 
   logic request_seen;
   logic apb_running;
@@ -110,7 +112,8 @@ module hic_regs #(
   assign select_writable = select_control || select_adapt || select_spike || select_modulus || select_amplitude
                            || select_clip || select_cancel;
   assign select_status = request_address == ADDRESS_METRIC || request_address == ADDRESS_SYMBOLS
-                         || request_address == ADDRESS_DROPPED || request_address == ADDRESS_ID;
+                         || request_address == ADDRESS_DROPPED || request_address == ADDRESS_ID
+                         || request_address == ADDRESS_REVISION;
 
   assign spike_invalid = request_wdata[15:0] == 16'd0 || request_wdata[21:16] >= 6'(TAPS);
 
@@ -154,6 +157,23 @@ module hic_regs #(
     config_clock_enable <= (apb_running && taking && request_write) || !reset_n;
   end
 
+  // revision
+  // Every bit comes from a kit tie cell of its own, which the layout keeps with a tie of the other value
+  // beside it, so a new metal revision changes only wiring.
+  logic [23:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 24; bit_index++) begin : g_revision
+    if (REVISION[bit_index]) begin : g_tie
+      (* keep *) sg13g2_tiehi u_tie (
+        .L_HI (revision[bit_index])
+      );
+    end else begin : g_tie
+      (* keep *) sg13g2_tielo u_tie (
+        .L_LO (revision[bit_index])
+      );
+    end
+  end
+
   // response, held while acknowledge is high
   logic [31:0] read_data;
 
@@ -194,6 +214,9 @@ module hic_regs #(
       end
       ADDRESS_ID: begin
         read_data = {IDENTITY, 8'(LANES)};
+      end
+      ADDRESS_REVISION: begin
+        read_data[23:0] = revision;
       end
       default: begin
         read_data = '0;

@@ -5,8 +5,9 @@ set -e
 out=${1:-build/unit/handshake}
 mkdir -p "$out"
 
-sources="rtl/hic_sync.sv rtl/hic_reset_sync.sv rtl/hic_clock_gate.sv rtl/hic_apb.sv rtl/hic_regs.sv
-  tb/models/sg13g2_slgcp_1.v tests/unit/hic_handshake_tb.sv"
+sources="rtl/hic_sync.sv rtl/hic_reset_sync.sv rtl/hic_clock_gate.sv rtl/hic_apb.sv rtl/hic_revision.sv rtl/hic_regs.sv
+  tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_tiehi.v tb/models/sg13g2_tielo.v
+  tests/unit/hic_handshake_tb.sv"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-LATCH -Wno-ZERODLY \
   --timescale 1ns/100fs --top-module hic_handshake_tb -Mdir "$out" -o hic_handshake_tb $sources > "$out/build.log" 2>&1

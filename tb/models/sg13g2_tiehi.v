@@ -1,0 +1,8 @@
+// Behavioural model of the kit's sg13g2_tiehi tie cell, for the project's own simulations
+module sg13g2_tiehi (
+  output wire L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
