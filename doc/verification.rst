@@ -9,7 +9,8 @@ from the RTL, and compares every bin with ``tests/cases/``, which ``model/make_c
 Top-level testbench
 -------------------
 
-``tb/hic_tb.sv`` has twelve runs. Each has a watchdog and ends with ``BENCH PASS`` only if every check held.
+``tb/hic_tb.sv`` has twelve runs in sign-off and one more test that the idle-power measurement runs. Each has a
+watchdog and ends with ``BENCH PASS`` only if every check held.
 
 =================================  ============================================================================
 Run                                What it shows
@@ -17,13 +18,18 @@ Run                                What it shows
 ``+test=workload``                 sustained input, every bin and METRIC exact, ``FIGURE symbol_cycles`` and
                                    ``FIGURE latency_cycles`` against 69,120 and 30,000 cycles
 ``+test=idle``                     configured, enabled, no samples: no bins, ``sample_ready`` high (idle power)
+``+test=idle_after_traffic``       two symbols and 1,000 samples of a third, bit-exact, then no samples. After a
+                                   30,000-cycle drain for the third symbol's tap job, 10,000 cycles with no bin
+                                   and ``sample_ready`` high, then the counters unchanged. Not in sign-off's
+                                   list, run by the idle-power measurement.
 ``+test=rate``                     the real input rate (about 134.4 cycles a sample, with jitter), bit-exact
 ``+test=backpressure +seed=1``     random ``bin_ready`` with single-cycle drops and a 90,000 to 120,000-cycle
                                    stall across symbols: 382 bins a symbol in order, no sample lost (R1, R5, C9)
 ``+test=strobes``                  an early strobe (drop) and a missing strobe, DROPPED read back (R5)
 ``+test=config``                   configuration written inside and between symbols, CLIP at 0 and 32,767,
                                    ENABLE off and on (R3, C8)
-``+test=apb +seed=1``              every register, reset values, reserved bits and every error case
+``+test=apb +seed=1``              every register, reset values, reserved bits and every error case, REVISION
+                                   written with all ones, zero, its complement and a walking one
 ``+test=core_reset``               ``rst_n`` alone in mid-traffic at 80 ns, an access in the first cycle after
                                    (R6, R7)
 ``+test=apb_reset``                ``presetn`` alone in mid-traffic at 80 ns, an access in the first cycle after
@@ -31,6 +37,11 @@ Run                                What it shows
 ``+test=both_resets +seed=2``      the same from another start and clock phase
 ``+test=reset_in_transfer``        ``rst_n`` and then ``presetn`` in each ``pclk`` cycle of a read and a write (R7, C3)
 =================================  ============================================================================
+
+Every run reads ID and REVISION after its first reset, and the runs that check the registers after idle or
+after resets read them again. REVISION must read MAJOR 1, MINOR 1 and bits 31:24 zero. The expected METAL
+field comes from ``+revision_metal=N`` (0 by default), so a metal-only revision of the layout is simulated with
+the same testbench. With ``+revision_metal=1`` on release 1.1 every run fails at its first REVISION read.
 
 Figures from ``signoff run signoff/hic.toml --only design,bench,mutants,coverage`` at commit ``26aa20d``, the
 frozen RTL with the input queue and the sequencer records loading only when they change: all twelve runs pass,

@@ -10,6 +10,8 @@ module hic_tb;
   localparam longint LATENCY_CYCLES_LIMIT = 30000;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int IDLE_CYCLES = 10000;
+  localparam int STOP_POSITION = 1000;
+  localparam longint DRAIN_CYCLES = 30000;
 
   localparam logic [7:0] ADDR_CONTROL = 8'h00;
   localparam logic [7:0] ADDR_ADAPT = 8'h04;
@@ -20,7 +22,10 @@ module hic_tb;
   localparam logic [7:0] ADDR_SYMBOLS = 8'h24;
   localparam logic [7:0] ADDR_DROPPED = 8'h28;
   localparam logic [7:0] ADDR_ID = 8'h2c;
+  localparam logic [7:0] ADDR_REVISION = 8'h30;
   localparam logic [23:0] ID_TAG = 24'h484943;
+  localparam logic [7:0] REVISION_MAJOR = 8'd1;
+  localparam logic [7:0] REVISION_MINOR = 8'd1;
 
   localparam int PACE_FULL = 0;
   localparam int PACE_RATE = 1;
@@ -97,6 +102,7 @@ module hic_tb;
   bit input_noise = 1'b1;
   bit finished = 1'b0;
   real watchdog_ns = 1.0e6;
+  int revision_metal = 0;
 
   // failure and pass
   function automatic void fail(string message);
@@ -512,8 +518,12 @@ module hic_tb;
       if (write && address == ADDR_SPIKE) return wdata[15:0] == 16'h0 || int'(wdata[21:16]) >= 16 * lanes;
       return 1'b0;
     end
-    if (address >= ADDR_METRIC && address <= ADDR_ID) return write;
+    if (address >= ADDR_METRIC && address <= ADDR_REVISION) return write;
     return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] revision_expected();
+    return {8'h00, REVISION_MAJOR, REVISION_MINOR, 8'(revision_metal)};
   endfunction
 
   function automatic logic [31:0] register_value(logic [7:0] address);
@@ -522,13 +532,30 @@ module hic_tb;
       ADDR_METRIC: return 32'h0;
       ADDR_SYMBOLS: return 32'(symbols_expected_count % 65536);
       ADDR_DROPPED: return 32'(dropped_expected_count % 65536);
+      ADDR_REVISION: return revision_expected();
       default: return {ID_TAG, 8'(lanes)};
     endcase
   endfunction
 
+  // REVISION field by field, so that a failure names the field
+  task automatic check_revision(input string what);
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    logic [31:0] wanted;
+    wanted = revision_expected();
+    apb_transfer(1'b0, ADDR_REVISION, '0, data, error, completed);
+    if (!completed || error) fail($sformatf("%0s: read of REVISION ended with an error", what));
+    if (data[31:24] !== 8'h00) fail($sformatf("%0s: REVISION bits 31:24 read 0x%02h, not zero", what, data[31:24]));
+    if (data[23:16] !== wanted[23:16]) fail($sformatf("%0s: REVISION MAJOR reads %0d, expected %0d", what, data[23:16], wanted[23:16]));
+    if (data[15:8] !== wanted[15:8]) fail($sformatf("%0s: REVISION MINOR reads %0d, expected %0d", what, data[15:8], wanted[15:8]));
+    if (data[7:0] !== wanted[7:0]) fail($sformatf("%0s: REVISION METAL reads %0d, expected %0d", what, data[7:0], wanted[7:0]));
+  endtask
+
   task automatic check_registers(input string what);
     for (int slot = 0; slot < 7; slot++) apb_read_expect(8'(4 * slot), pending[slot], what);
     apb_read_expect(ADDR_ID, {ID_TAG, 8'(lanes)}, what);
+    check_revision(what);
   endtask
 
   // configuration writes
@@ -945,14 +972,16 @@ module hic_tb;
     return symbol_last[symbol_count - 1] + 1;
   endfunction
 
-  task automatic run_case(input string name, input int symbol_count, input int pace, input longint drain_cycles);
+  task automatic run_case(input string name, input int symbol_count, input int pace, input longint drain_cycles,
+                          input int extra_samples = 0);
     int sample_count;
     int symbols;
     longint latency;
     longint latency_max;
     load_case(name);
     if (case_lanes != lanes) fail($sformatf("%0s: case is for %0d lanes, the design has %0d", name, case_lanes, lanes));
-    sample_count = case_sample_count(symbol_count);
+    sample_count = case_sample_count(symbol_count) + extra_samples;
+    if (sample_count > stimulus.size()) fail($sformatf("%0s: %0d samples asked for, the case has %0d", name, sample_count, stimulus.size()));
     symbols = 0;
     foreach (symbol_last[symbol]) if (symbol_last[symbol] < sample_count) symbols++;
     symbol_done_cycle.delete();
@@ -998,6 +1027,7 @@ module hic_tb;
     pending_reset();
     @(negedge pclk);
     apb_read_expect(ADDR_ID, {ID_TAG, 8'(lanes)}, "ID");
+    check_revision("REVISION after reset");
     @(negedge clk);
   endtask
 
@@ -1062,6 +1092,49 @@ module hic_tb;
     apb_read_expect(ADDR_METRIC, 32'h0, "METRIC after idle");
     apb_read_expect(ADDR_SYMBOLS, 32'h0, "SYMBOLS after idle");
     apb_read_expect(ADDR_DROPPED, 32'h0, "DROPPED after idle");
+  endtask
+
+  // Samples stop inside symbol 2 while its tap job runs, as when a station loses its digital
+  // sidebands and the tuner seeks. The drain allows for that tap job with its inversion (at most
+  // 27,744 cycles from the last bin of symbol 1), after which the block must be idle.
+  task automatic test_idle_after_traffic();
+    int sample_count;
+    longint drain_from;
+    load_case("workload");
+    if (symbol_strobe.size() < 3) fail("workload: fewer than three symbols");
+    sample_count = symbol_strobe[2] + STOP_POSITION;
+    set_watchdog_cycles(longint'(sample_count) * 40 + 100000 + DRAIN_CYCLES + longint'(IDLE_CYCLES));
+    ready_mode = READY_HIGH;
+    run_case("workload", 2, PACE_FULL, 40000, STOP_POSITION);
+    if (symbols_since_reset != 2) fail($sformatf("%0d symbols left before the samples stopped, expected 2", symbols_since_reset));
+
+    // quiet inputs from here on
+    input_noise = 1'b0;
+    sample_valid = 1'b0;
+    sample_i = '0;
+    sample_q = '0;
+    symbol_start = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+
+    drain_from = symbol_done_cycle[1] > accept_cycle[sample_count - 1] ? symbol_done_cycle[1] : accept_cycle[sample_count - 1];
+    while (now_cycles() < drain_from + DRAIN_CYCLES) begin
+      @(negedge clk);
+      if (sample_ready !== 1'b1) fail("sample_ready is low after the samples stopped");
+      if (bin_valid !== 1'b0) fail("bin_valid is high after the last symbol's bins");
+    end
+
+    $display("FIGURE idle_start_ns %0d", longint'($floor(now_ps() / 1000.0)));
+    for (int cycle = 0; cycle < IDLE_CYCLES; cycle++) begin
+      @(negedge clk);
+      if (sample_ready !== 1'b1) fail("sample_ready is low while idle");
+      if (bin_valid !== 1'b0) fail("bin_valid is high while idle");
+    end
+    $display("FIGURE idle_end_ns %0d", longint'($floor(now_ps() / 1000.0)));
+
+    check_registers("after idle");
+    check_counters(sample_count);
   endtask
 
   task automatic test_rate();
@@ -1209,7 +1282,7 @@ module hic_tb;
         @(negedge pclk);
         continue;
       end
-      slot = random_range(2, 0, 10);
+      slot = random_range(2, 0, 11);
       value = random_word(2);
       if (slot == 2) begin
         if (value[15:0] == 0) value[0] = 1'b1;
@@ -1375,9 +1448,9 @@ module hic_tb;
   function automatic logic [7:0] random_address();
     int kind;
     kind = random_range(2, 0, 9);
-    if (kind < 7) return 8'(4 * random_range(2, 0, 11));
+    if (kind < 7) return 8'(4 * random_range(2, 0, 12));
     if (kind < 9) return 8'(random_range(2, 0, 255)) | 8'(random_range(2, 1, 3));
-    return 8'(4 * random_range(2, 12, 63));
+    return 8'(4 * random_range(2, 13, 63));
   endfunction
 
   task automatic test_apb();
@@ -1388,11 +1461,12 @@ module hic_tb;
     dropped_expected_count = 0;
 
     // reset values
-    for (int slot = 0; slot < 12; slot++) apb_expect(1'b0, 8'(4 * slot), '0, "reset value");
+    for (int slot = 0; slot < 13; slot++) apb_expect(1'b0, 8'(4 * slot), '0, "reset value");
+    check_revision("reset value");
 
     // unmapped and misaligned reads
-    for (int word = 7; word < 64; word++) if (word < 8 || word > 11) apb_expect(1'b0, 8'(4 * word), '0, "unmapped read");
-    for (int byte_address = 0; byte_address < 48; byte_address++)
+    for (int word = 7; word < 64; word++) if (word < 8 || word > 12) apb_expect(1'b0, 8'(4 * word), '0, "unmapped read");
+    for (int byte_address = 0; byte_address < 52; byte_address++)
       if (byte_address % 4 != 0) apb_expect(1'b0, 8'(byte_address), '0, "misaligned read");
 
     // every field, reserved bits and read-back of pending values
@@ -1419,11 +1493,18 @@ module hic_tb;
     apb_expect(1'b0, ADDR_SPIKE, '0, "SPIKE");
 
     // writes that must have no effect
-    for (int slot = 8; slot < 12; slot++) apb_expect(1'b1, 8'(4 * slot), random_word(2), "read-only write");
-    for (int word = 7; word < 64; word++) if (word < 8 || word > 11) apb_expect(1'b1, 8'(4 * word), random_word(2), "unmapped write");
-    for (int byte_address = 0; byte_address < 48; byte_address++)
+    for (int slot = 8; slot < 13; slot++) apb_expect(1'b1, 8'(4 * slot), random_word(2), "read-only write");
+    for (int word = 7; word < 64; word++) if (word < 8 || word > 12) apb_expect(1'b1, 8'(4 * word), random_word(2), "unmapped write");
+    for (int byte_address = 0; byte_address < 52; byte_address++)
       if (byte_address % 4 != 0) apb_expect(1'b1, 8'(byte_address), random_word(2) | 32'h1, "misaligned write");
-    for (int slot = 0; slot < 12; slot++) apb_expect(1'b0, 8'(4 * slot), '0, "after errors");
+    for (int slot = 0; slot < 13; slot++) apb_expect(1'b0, 8'(4 * slot), '0, "after errors");
+
+    // REVISION ignores every write, including one of its own complement
+    apb_expect(1'b1, ADDR_REVISION, 32'hffff_ffff, "REVISION write");
+    apb_expect(1'b1, ADDR_REVISION, 32'h0, "REVISION write");
+    apb_expect(1'b1, ADDR_REVISION, ~revision_expected(), "REVISION write");
+    for (int bit_index = 0; bit_index < 32; bit_index++) apb_expect(1'b1, ADDR_REVISION, 32'h1 << bit_index, "REVISION write");
+    check_revision("REVISION after writes");
 
     // random transfers, back to back or with random gaps
     for (int transfer = 0; transfer < 600; transfer++) begin
@@ -1436,7 +1517,8 @@ module hic_tb;
       apb_expect(random_word(2) % 2 == 1, address, value, $sformatf("random transfer %0d", transfer));
       if (random_word(2) % 3 != 0) repeat (random_range(2, 1, 4)) @(negedge pclk);
     end
-    for (int slot = 0; slot < 12; slot++) apb_expect(1'b0, 8'(4 * slot), '0, "final");
+    for (int slot = 0; slot < 13; slot++) apb_expect(1'b0, 8'(4 * slot), '0, "final");
+    check_revision("final");
   endtask
 
   // main
@@ -1448,6 +1530,7 @@ module hic_tb;
     void'($value$plusargs("test=%0s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 10.0;
+    if (!$value$plusargs("revision_metal=%d", revision_metal)) revision_metal = 0;
     seed_random(seed ^ text_hash(test_name));
     input_noise = test_name != "idle";
     pclk_offset_ps = 2 * longint'(random_range(0, 0, 9999)) + 1;
@@ -1455,6 +1538,7 @@ module hic_tb;
     $display("test %0s seed %0d: clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test_name, seed, clk_period,
              2.0 * pclk_half_ps / 1000.0, pclk_offset_ps / 1000.0);
     clocks_running = 1'b1;
+    if (revision_metal < 0 || revision_metal > 255) fail($sformatf("revision_metal %0d is not an 8-bit value", revision_metal));
 
     load_reset_values();
     pending_reset();
@@ -1463,6 +1547,7 @@ module hic_tb;
     case (test_name)
       "workload": test_workload();
       "idle": test_idle();
+      "idle_after_traffic": test_idle_after_traffic();
       "rate": test_rate();
       "backpressure": test_backpressure();
       "strobes": test_strobes();

@@ -18,9 +18,10 @@ module hic_handshake_tb;
   localparam logic [7:0] SYMBOLS = 8'h24;
   localparam logic [7:0] DROPPED = 8'h28;
   localparam logic [7:0] ID = 8'h2C;
+  localparam logic [7:0] REVISION = 8'h30;
 
-  localparam logic [31:0] RESET_ADAPT = 32'h0000_0006;
-  localparam logic [71:0] UNMAPPED = {8'h1C, 8'h30, 8'h40, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h0A, 8'h2F};
+  localparam logic [31:0] RESET_ADAPT = 32'h0000_0906;
+  localparam logic [71:0] UNMAPPED = {8'h1C, 8'h34, 8'h40, 8'hFC, 8'h01, 8'h02, 8'h03, 8'h0A, 8'h2F};
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -42,6 +43,8 @@ module hic_handshake_tb;
 
   int failures = 0;
   int seed = 1;
+  int revision_metal = 0;
+  logic [31:0] revision_value;
   int generator;
   realtime clk_phase;
   realtime pclk_phase;
@@ -50,6 +53,8 @@ module hic_handshake_tb;
   // clocks with a random phase, pclk drifting slowly against clk
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision_metal=%d", revision_metal));
+    revision_value = {8'h00, 8'd1, 8'd1, 8'(revision_metal)};
     generator = seed;
     void'($urandom(generator));
     clk_phase = $urandom_range(0, 9999) / 1000.0;
@@ -171,7 +176,9 @@ module hic_handshake_tb;
   end
 
   always @(posedge rst_n) begin
-    if ({config_enable, config_step, config_leak, config_spike_value} != {1'b1, 4'd6, 4'd0, 16'd30720}) begin
+    if ({config_enable, config_step, config_leak, config_spike_value, config_spike_index} != {1'b1, 4'd6, 4'd9, 16'd30720, 6'(TAPS / 2)}
+        || config_modulus != 24'd3686400 || config_amplitude != 15'd18655 || config_clip != 15'd16384
+        || config_cancel_shift != 5'd13) begin
       fail("configuration not at its reset values at the end of rst_n");
     end
   end
@@ -264,6 +271,7 @@ module hic_handshake_tb;
     read_expect(SYMBOLS, {16'd0, symbol_count}, 1'b0);
     read_expect(DROPPED, {16'd0, dropped_count}, 1'b0);
     read_expect(ID, {24'h484943, 8'(LANES)}, 1'b0);
+    read_expect(REVISION, revision_value, 1'b0);
 
     // reserved bits
     write_expect(CONTROL, 32'hFFFF_FFFE, 1'b0);
@@ -295,6 +303,8 @@ module hic_handshake_tb;
     write_expect(SYMBOLS, 32'h1, 1'b1);
     write_expect(DROPPED, 32'h1, 1'b1);
     write_expect(ID, 32'h1, 1'b1);
+    write_expect(REVISION, 32'hFFFF_FFFF, 1'b1);
+    write_expect(REVISION, ~revision_value, 1'b1);
     write_expect(SPIKE, 32'h0005_0000, 1'b1);
     write_expect(SPIKE, 32'h0000_0100 | (32'(TAPS) << 16), 1'b1);
     write_expect(SPIKE, 32'h003F_0100, 1'b1);
@@ -302,6 +312,7 @@ module hic_handshake_tb;
     read_expect(CONTROL, 32'h0, 1'b0);
     read_expect(METRIC, metric, 1'b0);
     read_expect(ID, {24'h484943, 8'(LANES)}, 1'b0);
+    read_expect(REVISION, revision_value, 1'b0);
     read_expect(CLIP, 32'h0000_0123, 1'b0);
   endtask
 
