@@ -183,7 +183,8 @@ proc leaf_clusters { sinks } {
   return [split_limited $registers 8 $::env(HIC_CLOCK_LEAF_SPAN)]
 }
 
-# A mid buffer drives its SRAM clock pins, a leaf stage ahead of the registers, and at most eight pins in all.
+# A mid buffer drives at most eight pins. Each SRAM clock pin takes one of them through a leaf buffer of its own,
+# since on a mid net it was clocked a stage early and, routed, set the block's skew (run signoff_final).
 proc fit_clusters { sinks weight_limit span_limit count } {
   set result {}
   foreach cluster [split_limited $sinks $weight_limit $span_limit] {
@@ -272,7 +273,10 @@ foreach group $groups {
       set pins {}
       foreach sink $mid_group {
         if { [lindex $sink 3] > 1 } {
-          lappend pins [list [lindex $sink 1] [lindex $sink 2] $sram_clock_cap]
+          lassign $sink sram_pin sram_x sram_y
+          set leaf_master [buffer_for [load_of $sram_x $sram_y [list [list $sram_x $sram_y $sram_clock_cap]]]]
+          lappend leaf_plan [list $leaf_master $sram_x $sram_y [list $sink]]
+          lappend pins [list $sram_x $sram_y [input_cap $leaf_master]]
         }
       }
       foreach leaf_group [leaf_clusters $mid_group] {
@@ -325,11 +329,6 @@ foreach group $groups {
       set mid_net [add_buffer $mid_master "clock_mid_$mids" $buffer_net $mid_x $mid_y]
       dict incr sizes $mid_master
       incr mids
-      foreach sink $mid_group {
-        if { [lindex $sink 3] > 1 } {
-          [lindex $sink 0] connect $mid_net
-        }
-      }
       foreach leaf $leaf_plan {
         lassign $leaf leaf_master leaf_x leaf_y leaf_group
         set leaf_net [add_buffer $leaf_master "clock_leaf_$leaves" $mid_net $leaf_x $leaf_y]
