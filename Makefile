@@ -278,4 +278,5 @@ ci-flow: place
 
 # hand-off views and layout pictures
 include mk/views.mk
+include mk/spares.mk
 include mk/images.mk

@@ -8,7 +8,7 @@ export PLATFORM = ihp-sg13g2
 
 # The RTL file list is design.json's, in its order.
 export VERILOG_FILES = $(addprefix $(HIC_ROOT)/,$(shell python3 -c \
-  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HIC_ROOT)/design.json))
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(HIC_ROOT)/$(or $(HIC_DESIGN_JSON),design.json)))
 export SYNTH_HDL_FRONTEND = slang
 ifneq ($(LANES),)
 export VERILOG_TOP_PARAMS = LANES $(LANES)
@@ -64,6 +64,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HIC_ROOT)/flow/scan_stitch.tcl
+# Spare cells and the REVISION ties are placed by the plan (doc/floorplan.rst) and fixed once the chains are
+# stitched, so that they join no chain and global placement flows around them.
+export PRE_GLOBAL_PLACE_TCL = $(HIC_ROOT)/flow/spares.tcl
+export HIC_SPARE_PLAN = $(HIC_ROOT)/flow/spare_plan.csv
 export POST_DETAIL_PLACE_TCL = $(HIC_ROOT)/flow/supplies.tcl
 export PRE_IO_PLACEMENT_TCL = $(HIC_ROOT)/flow/pins.tcl
 
@@ -79,8 +83,11 @@ export HIC_CLOCK_ROOT_SPACING = 800
 export HIC_CLOCK_GATE_SPAN = 800
 export HIC_CLOCK_MID_SPAN = 250
 export HIC_CLOCK_LEAF_SPAN = 100
+# The builder's dummy loads are left out: with them the tree stage read the same insertion and skew within 5 ps
+# (runs/release_1_1.rst), and they are 22 inverters that drive nothing.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 450 -sink_clustering_size 8 \
-  -clk_nets {clock_root_clk clock_root_pclk} -no_insertion_delay -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16
+  -clk_nets {clock_root_clk clock_root_pclk} -no_insertion_delay -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_16 \
+  -dont_use_dummy_load
 
 # repair after the tree
 # The port budgets follow the tree's mean arrival, so timing is repaired in our own hook once the SDC has been
@@ -110,7 +117,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The density fill step has no fill rules here, so its hook holds our repair on extracted parasitics. The
 # stage's own settings are cleared by then, so the hook gets copies under names of our own.
 export POST_DENSITY_FILL_TCL = $(HIC_ROOT)/flow/eco.tcl
-export HIC_ECO_SETUP_MARGIN = 0.1
+# Setup is repaired with 0.2 ns to spare. With 0.1 the reroute after the repair took the lane tap loop from
+# +0.09 to +0.03 ns at slow, and sign-off read +0.026 (run signoff_final).
+export HIC_ECO_SETUP_MARGIN = 0.2
 # The detailed route after the repair moved the worst hold paths at the fast corner by 0.065 ns against the
 # stage's own extraction (run signoff_eco), so hold is repaired with 0.12 ns to spare.
 export HIC_ECO_HOLD_MARGIN = 0.12

@@ -242,7 +242,8 @@ foreach inst [$block getInsts] {
   if { [string match sg13g2_dfrbp* $master] } {
     fail "flop [$inst getName] ($master) was not replaced by a scan flop"
   }
-  if { [$inst findITerm SCE] == "NULL" } {
+  # Spare flops are tied off and join no chain until an ECO uses them.
+  if { [$inst findITerm SCE] == "NULL" || [string match spare_* [$inst getName]] } {
     continue
   }
   if { [through_buffers [[$inst findITerm SCE] getNet]] ne "scan_en" } {

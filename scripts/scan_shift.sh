@@ -36,7 +36,8 @@ done
 
 # every scan flop of the netlist in a chain
 in_chains=$(awk '{ sum += $2 } END { print sum }' <<< "$lengths")
-in_netlist=$(grep -cE '^\s*sg13g2_sdf\w+\s' "$netlist")
+# Spare flops are tied off and join no chain until an ECO uses them.
+in_netlist=$(grep -E '^\s*sg13g2_sdf\w+\s' "$netlist" | grep -cvE '^\s*sg13g2_sdf\w+\s+spare_')
 [ "$in_chains" -eq "$in_netlist" ] ||
   fail "the netlist has $in_netlist scan flops and the report's chains $in_chains"
 
