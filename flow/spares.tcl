@@ -60,7 +60,8 @@ foreach entry $plan {
   lassign $entry name role master cluster unit x y orient tie
   if { $role ne "tie" } continue
   set inst [new_cell $master $name]
-  set net [odb::dbNet_create $block $name]
+  # A net must not share its cell's name, or the netlist cannot be read back.
+  set net [odb::dbNet_create $block ${name}_net]
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
       $iterm connect $net
