@@ -128,20 +128,25 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 route_and_fill $::env(REPORTS_DIR)/6_eco_drc.rpt
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-# hold after the reroute
-# The reroute moves hold at the SRAM inputs by tens of picoseconds, so the result is extracted again, and
-# whatever lies below the margin is repaired and only its own nets are routed again, in at most two rounds.
+# setup and hold after the reroute
+# Rerouting every net moved the lane tap loop by 0.14 ns against the repair's own estimate, and hold at the SRAM
+# inputs by tens of picoseconds. So the result is extracted again, and whatever lies below its floor is repaired
+# and only its own nets are routed again, in at most two rounds.
 extract_routed $::env(RESULTS_DIR)/6_1_fill.odb repaired
 set extracted repaired
 report_routed
 
 # Sign-off on the layout of the run signoff_eco read exactly this session's hold slack at every internal
 # endpoint and up to 21 ps less at the ports, whose budgets count from a reference register that sign-off
-# picks at each corner alone, so the margin is 25 ps.
+# picks at each corner alone, so the margin is 25 ps. Setup is held to 0.1 ns, which a metal-only ECO's reroute
+# of a few nets must not use up.
 set hold_margin 0.025
+set setup_floor 0.1
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-for { set round 1 } { $round <= 2 && $hold_slack < $hold_margin } { incr round } {
-  utl::info FLW 832 "Hold slack [format %.4f $hold_slack] ns on the extracted layout: hold repair round $round."
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+for { set round 1 } { $round <= 2 && ($hold_slack < $hold_margin || $setup_slack < $setup_floor) } { incr round } {
+  utl::info FLW 832 [format "Setup slack %.4f ns and hold slack %.4f ns on the extracted layout: repair round %d." \
+    $setup_slack $hold_slack $round]
   remove_fillers
   set before [lock_placement]
   global_route -start_incremental
@@ -150,7 +155,12 @@ for { set round 1 } { $round <= 2 && $hold_slack < $hold_margin } { incr round }
   # estimated again and the extraction is then read over the estimates.
   estimate_parasitics -placement
   read_extracted $extracted
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(HIC_ECO_SETUP_MARGIN) -verbose
+  if { $setup_slack < $setup_floor } {
+    repair_timing -setup -setup_margin [expr { $setup_floor + 0.05 }] -repair_tns 100 -verbose
+  }
+  if { $hold_slack < $hold_margin } {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(HIC_ECO_SETUP_MARGIN) -verbose
+  }
   set touched [place_changes $before]
 
   set nets {}
@@ -167,15 +177,16 @@ for { set round 1 } { $round <= 2 && $hold_slack < $hold_margin } { incr round }
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 833 "Hold repair: [llength $touched] new or resized cells, [dict size $nets] nets routed again."
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
-  route_and_fill $::env(REPORTS_DIR)/6_eco_hold_drc.rpt
+  utl::info FLW 833 "Round $round: [llength $touched] new or resized cells, [dict size $nets] nets routed again."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round$round.rpt
+  route_and_fill $::env(REPORTS_DIR)/6_eco_round${round}_drc.rpt
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
-  set extracted hold$round
+  set extracted round$round
   extract_routed $::env(RESULTS_DIR)/6_1_fill.odb $extracted
   report_routed
   set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
