@@ -80,6 +80,8 @@ ir-sources:
 # The flow runs from whatever is missing in build/flow, so a clean checkout is built from synthesis to GDS.
 # Every check runs even after one fails, and the target fails at the end if any did.
 SIGNOFF_OUT ?= build/signoff/hic-full
+# Metal-only ECOs are built and signed off on top of the released layout.
+ECOS = eco/revision_metal1
 OWN_CHECKS = check-clock-tree check-utilization check-topmetal2 scan-shift four-state idle-power check-views
 OWN_CHECKS_FAILS = check-clock-tree-fails check-utilization-fails check-topmetal2-fails scan-shift-fails four-state-fails \
   idle-power-fails check-views-fails
@@ -92,6 +94,9 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -j 4 views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	for eco in $(ECOS); do \
+	  $(MAKE) --no-print-directory eco-synth eco eco-signoff ECO=$$eco || { echo "ECO $$eco failed"; status=1; }; \
+	done; \
 	exit $$status
 
 own-checks:
@@ -279,4 +284,5 @@ ci-flow: place
 # hand-off views and layout pictures
 include mk/views.mk
 include mk/spares.mk
+include mk/eco.mk
 include mk/images.mk

@@ -14,5 +14,6 @@ hybrid FM IBOC signal ahead of OFDM demodulation, as one flat block on IHP SG13G
    verification
    design_review
    integration
+   eco
    power
    release
