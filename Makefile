@@ -246,16 +246,15 @@ check-topmetal2-fails:
 	fi; \
 	echo "topmetal2 refused the bad layout with exactly one TM2.bR violation, as it must"
 
-# idle against sustained standard-cell power on the final netlist (typical corner)
+# idle against sustained standard-cell power on the final netlist, judged at the slow corner
 POWER_OUT ?= build/power
 POWER_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 POWER_ODB ?= $(FLOW_RESULTS)/6_final.odb
-POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 POWER_SDC ?= $(FLOW_RESULTS)/6_final.sdc
 POWER_LIMIT ?= 15
 POWER_THREADS ?= 4
-POWER_ARGS = --netlist $(POWER_NETLIST) --odb $(POWER_ODB) --spef $(POWER_SPEF) --sdc $(POWER_SDC) \
-  --threads $(POWER_THREADS)
+POWER_ARGS = --netlist $(POWER_NETLIST) --odb $(POWER_ODB) --slow-spef $(SPEF_slow) --typ-spef $(SPEF_typ) \
+  --sdc $(POWER_SDC) --threads $(POWER_THREADS)
 
 .PHONY: idle-power idle-power-fails
 idle-power:
@@ -266,6 +265,7 @@ idle-power-fails:
 	@mkdir -p $(POWER_OUT)
 	@if python3 scripts/idle_power.py $(POWER_ARGS) --out $(POWER_OUT)/bad_input --model $(POWER_OUT)/model \
 	  --idle-saif tests/cases/idle_power_bad.saif \
+	  $(if $(wildcard $(POWER_OUT)/after_traffic/window.saif),--after-traffic-saif $(POWER_OUT)/after_traffic/window.saif) \
 	  $(if $(wildcard $(POWER_OUT)/workload/window.saif),--workload-saif $(POWER_OUT)/workload/window.saif) \
 	  > $(POWER_OUT)/bad_input.log 2>&1; then echo "idle_power passed activity that annotates no pin"; exit 1; \
 	elif grep -q "^FAIL idle annotation coverage" $(POWER_OUT)/bad_input.log; then \

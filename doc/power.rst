@@ -11,41 +11,54 @@ spectrum memories. The working-set banks are clocked from the transform engine's
 
 Idle is the state of the radio during a seek or on an analog-only station: the block is configured and
 enabled, but no samples arrive. The specification's limit is an idle standard-cell power of at most 15% of the
-standard-cell power at full load, for the radio's listening budget with the ignition off. Full load is the
-testbench's sustained workload, in which ``sample_valid`` is held high, so a sample is taken every 32 cycles and
-a symbol every 69,120 cycles, with ``bin_ready`` held high.
+standard-cell power at full load, for the radio's listening budget with the ignition off. Like every target of
+the block, it holds at the slow corner (1.08 V, 125 C). Full load is the testbench's sustained workload, in which
+``sample_valid`` is held high, so a sample is taken every 32 cycles and a symbol every 69,120 cycles, with
+``bin_ready`` held high.
+
+The block must reach idle after configuration and also when traffic stops, for example when a station loses its
+digital sidebands in the middle of a symbol and the tuner starts a seek.
 
 Measurement
 -----------
 
-``make idle-power`` measures both figures on the final netlist of a layout. It builds the testbench with the
-final netlist in Verilator, runs the idle and workload tests, and writes the activity of a window of each run
-as SAIF. OpenSTA then reads the routed database with the kit's typical Liberty (1.20 V, 25 C), the typical
-SPEF that sign-off extracts, and the final SDC, and reports the power of every instance. The typical corner is
-the power corner, the one sign-off uses for its own power figure.
+``make idle-power`` measures the figures on the final netlist of a layout. It builds the testbench with the
+final netlist in Verilator, runs the idle, idle after traffic and workload tests, and writes the activity of a
+window of each run as SAIF. OpenSTA then reads the routed database and the final SDC twice for every window,
+once with the kit's slow Liberty (1.08 V, 125 C) and the slow SPEF that sign-off extracts, and once with the
+typical Liberty (1.20 V, 25 C) and the typical SPEF. The SRAMs take the kit's Liberty of the same corner. The
+limit is applied at the slow corner, to both idle windows. The typical figures are reported beside them because
+sign-off's own power figure and the integration figures below are typical.
 
-==================  ============================================================================================
-Run                 Window
-==================  ============================================================================================
-``+test=idle``      10,000 ``clk`` cycles (4,720 to 104,720 ns). The testbench releases both resets, writes the
-                    seven configuration registers with their reset values (``ENABLE`` = 1) and waits 100 cycles.
-                    During the window ``sample_valid`` is low, the sample inputs are steady, no APB transfer
-                    takes place and ``pclk`` runs. The testbench checks that ``sample_ready`` stays high and
-                    ``bin_valid`` low, and reads the registers back before and after.
-``+test=workload``  Two symbol periods (138,240 cycles, ``clk`` cycles 72,335 to 210,575) from the acceptance of
-                    the strobe of symbol 1 in the three-symbol workload case. Each period holds the window job of
-                    the symbol before, the tap job of its own symbol and 2,160 equalizer slots. Symbol 0 is left
-                    out, since no window job runs beside it. Every bin is compared with the model, and the run
-                    must take its symbols at exactly 69,120 cycles or the window would not line up.
-==================  ============================================================================================
+==============================  ================================================================================
+Run                             Window
+==============================  ================================================================================
+``+test=idle``                  10,000 ``clk`` cycles (5,140 to 105,140 ns). The testbench releases both resets,
+                                writes the seven configuration registers with their reset values
+                                (``ENABLE`` = 1) and waits 100 cycles. During the window ``sample_valid`` is low,
+                                the sample inputs are steady, no APB transfer takes place and ``pclk`` runs. The
+                                testbench checks that ``sample_ready`` stays high and ``bin_valid`` low, and
+                                reads the registers back before and after.
+``+test=idle_after_traffic``    10,000 ``clk`` cycles (2,034,440 to 2,134,440 ns). The testbench runs symbols 0
+                                and 1 of the workload case at the full rate, bit-exact, and stops the samples at
+                                position 1,000 of symbol 2 while that symbol's tap job runs. Symbol 2 stays
+                                open, since its last sample never arrives. The inputs are then held steady, and
+                                the window opens 30,000 cycles after the later of the last accepted sample and
+                                the last bin of symbol 1, when the tap job and its inversion have ended. The
+                                checks are those of the idle run, and the counters are read back afterwards.
+                                This test is not one of sign-off's bench runs.
+``+test=workload``              Two symbol periods (138,240 cycles, ``clk`` cycles 72,357 to 210,597) from the
+                                acceptance of the strobe of symbol 1 in the three-symbol workload case. Each
+                                period holds the window job of the symbol before, the tap job of its own symbol
+                                and 2,160 equalizer slots. Symbol 0 is left out, since no window job runs beside
+                                it. Every bin is compared with the model, and the run must take its symbols at
+                                exactly 69,120 cycles or the window would not line up.
+==============================  ================================================================================
 
-The idle window follows configuration after a reset. We expect the same state once traffic stops and the last
-symbol's bins have left, because every gate enable has then dropped, but no run measures idle after traffic.
-
-Activity is annotated on 184,533 of 184,627 pins (99.95%) in both windows, and the script fails below 90%.
-The 94 pins left are the inputs of the antenna diodes. Every loaded net carries parasitics. The gate-level
-simulation has no delays, so glitches are not counted. The SRAM figures come from the kit's typical Liberty
-only, so they are estimates.
+Activity is annotated on 188,326 of 188,459 pins (99.93%) in every window of the layout of commit ``a1cc191 (run ``signoff_1_1``)``
+(184,533 of 184,627 on run ``signoff_final``), and the script fails below 90% at either corner. The pins left
+are the inputs of the antenna diodes. Every loaded net carries parasitics. The gate-level simulation has no
+delays, so glitches are not counted. The SRAM figures come from the kit's Liberty only, so they are estimates.
 
 The report splits each figure into parts:
 
@@ -66,27 +79,76 @@ The trees are traced forward from the clock ports, so buffers that the tree buil
 counted with their tree. The parts must add up to OpenSTA's total for the standard cells and for the macros
 within 0.1%, or the script fails.
 
+The report also lists every clock branch with the share of cycles in which its gate is open in each idle
+window, and names each gate that is open more or less often after traffic than in the idle run, with the units
+of the registers behind it. When the figure after traffic is above the idle one, that list leads to the cause.
+
 Results
 -------
 
-The figures below come from the layout of run ``signoff_final`` and sign-off's typical SPEF of that run. They
-are in mW at 1.20 V and 25 C.
+Two layouts are measured, each with sign-off's SPEF of that layout at each corner. The first is the layout of
+run ``signoff_final`` (release 1.0). The second is the first layout with REVISION and the spare cells, which
+``make signoff`` builds from a clean checkout of commit ``a1cc191 (run ``signoff_1_1``)``, measured before its sign-off had ended.
+Figures are in mW.
 
-=======================  =========  ======  ===========  ======
-Part                     Idle       Share   Sustained    Share
-=======================  =========  ======  ===========  ======
-ungated clock tree       1.377      65.6%   1.426        8.0%
-gated clock trees        0.425      20.2%   3.169        17.8%
-registers                0.286      13.6%   6.242        35.1%
-combinational logic      0.000      0.0%    6.955        39.1%
-leakage                  0.011      0.5%    0.012        0.1%
-standard cells           2.099              17.804
-SRAMs                    0.004              2.808
-=======================  =========  ======  ===========  ======
+==================================  ==========  ========  ============  ========
+Layout and window                   Slow        Ratio     Typical       Ratio
+==================================  ==========  ========  ============  ========
+``signoff_final``, idle             1.733       11.77%    2.099         11.79%
+``signoff_final``, after traffic    1.735       11.78%    2.099         11.79%
+``signoff_final``, sustained        14.726                17.804
+``a1cc191 (run ``signoff_1_1``)``, idle                   1.714       11.71%    2.075         11.72%
+``a1cc191 (run ``signoff_1_1``)``, after traffic          1.716       11.72%    2.076         11.72%
+``a1cc191 (run ``signoff_1_1``)``, sustained              14.641                17.707
+==================================  ==========  ========  ============  ========
 
-Idle standard-cell power is 11.79% of the sustained figure, against the specification's 15%, so the block
-meets the target. The two symbols of the workload window, measured apart, give 17.800 and 17.833 mW, so the
-sustained figure does not depend on which symbol is taken.
+At the slow corner, idle standard-cell power on the layout of commit ``a1cc191 (run ``signoff_1_1``)`` is 11.71% of the sustained
+figure and 11.72% after traffic, against the specification's 15%, so the block meets the target in both cases.
+At 14.64 mW of sustained power the limit is 2.20 mW, which leaves 0.48 mW of margin to the idle figure. Release
+1.0 gives 11.77% and 11.78%. The ratio hardly moves with the corner because nearly all of both figures is
+dynamic power, which falls with the square of the supply in both alike. Leakage grows about four times at
+125 C, but at 0.050 mW it is still only 2.9% of the idle figure.
+
+The parts of each figure, run ``signoff_final``:
+
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+Part                     Idle     Share   Sustained  Share   Idle     Share   Sustained  Share
+                         (slow)           (slow)             (typ)            (typ)
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+ungated clock tree       1.111    64.1%   1.151      7.8%    1.377    65.6%   1.426      8.0%
+gated clock trees        0.344    19.9%   2.550      17.3%   0.425    20.2%   3.169      17.8%
+registers                0.228    13.2%   5.366      36.4%   0.286    13.6%   6.242      35.1%
+combinational logic      0.000    0.0%    5.608      38.1%   0.000    0.0%    6.955      39.1%
+leakage                  0.049    2.8%    0.051      0.3%    0.011    0.5%    0.012      0.1%
+standard cells           1.733            14.726             2.099            17.804
+SRAMs                    0.026            2.190              0.004            2.808
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+
+and on the layout of commit ``a1cc191 (run ``signoff_1_1``)``:
+
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+Part                     Idle     Share   Sustained  Share   Idle     Share   Sustained  Share
+                         (slow)           (slow)             (typ)            (typ)
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+ungated clock tree       1.082    63.2%   1.121      7.7%    1.341    64.6%   1.389      7.8%
+gated clock trees        0.353    20.6%   2.527      17.3%   0.437    21.0%   3.144      17.8%
+registers                0.228    13.3%   5.352      36.6%   0.286    13.8%   6.226      35.2%
+combinational logic      0.000    0.0%    5.588      38.2%   0.000    0.0%    6.936      39.2%
+leakage                  0.050    2.9%    0.052      0.4%    0.012    0.6%    0.012      0.1%
+standard cells           1.714            14.641             2.075            17.707
+SRAMs                    0.026            2.190              0.004            2.808
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+
+The two symbols of the workload window, measured apart, give 14.637 and 14.665 mW at slow on the layout of
+commit ``a1cc191 (run ``signoff_1_1``)`` (14.722 and 14.751 mW on run ``signoff_final``), so the sustained figure does not depend on
+which symbol is taken.
+
+From release 1.1 on, the bench reads REVISION after every reset. The layout of release 1.0 has no such
+register, so every run of the present bench fails there at its first read. The idle and workload figures of run
+``signoff_final`` are those of the bench of release 1.0, whose idle window ran from 4,720 to 104,720 ns and
+workload window from ``clk`` cycle 72,335. Its figures after traffic come from the present bench with its
+REVISION reads taken out (window 2,034,220 to 2,134,220 ns), and that bench's idle and workload windows then
+give the same figures as the bench of release 1.0.
 
 Where the idle power goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,25 +156,33 @@ Where the idle power goes
 Every gate of a unit stays off for the whole idle window, and no combinational cell switches. The idle figure
 is the free-running part of the trees and the few branches whose gate stays enabled:
 
-=======================================================  ======  ==========
-Cells (idle, run ``signoff_final``)                      Count   Power (mW)
-=======================================================  ======  ==========
-buffers of the free-running trees (42 ``sg13g2_buf_8``)  52      1.096
-dummy loads and buffers that drive nothing               22      0.011
-clock gates on the root nets                             170     0.287
-buffers and nets below the gates that stay enabled       \-      0.425
-registers behind the gates that stay enabled             70      0.286
-=======================================================  ======  ==========
+=======================================================  =====  ======  ======  =====  ======  ======
+\                                                        ``signoff_final``      ``a1cc191 (run ``signoff_1_1``)``
+-------------------------------------------------------  ---------------------  ---------------------
+Cells (idle), power in mW                                Count  Slow    Typ     Count  Slow    Typ
+=======================================================  =====  ======  ======  =====  ======  ======
+buffers of the free-running trees (42 ``sg13g2_buf_8``)  52     0.902   1.096   52     0.878   1.066
+dummy loads and buffers that drive nothing               22     0.008   0.011   0      \-      \-
+clock gates on the root nets                             170    0.214   0.287   171    0.221   0.295
+buffers and nets below the gates that stay enabled       \-     0.344   0.425   \-     0.353   0.437
+registers behind the gates that stay enabled             70     0.228   0.286   70     0.228   0.286
+=======================================================  =====  ======  ======  =====  ======  ======
 
-The gate row also holds the switching power of the gate outputs (0.017 mW), which the row below it counts as
-well, so the rows add up to slightly more than the idle figure.
+The gate row also holds the switching power of the gate outputs (0.013 mW at slow and 0.016 mW at typical on
+run ``signoff_final``, 0.016 and 0.020 mW on commit ``a1cc191 (run ``signoff_1_1``)``), which the row below it counts as well, so
+the rows add up to slightly more than the idle figure.
+
+After traffic the same gates stay open (15 on run ``signoff_final``, 17 on commit ``a1cc191 (run ``signoff_1_1``)``) and every other
+gate stays closed for the whole window, as in the idle run, so no state of the stopped symbol keeps a unit
+clocked. The two idle figures differ by 0.002 mW at slow, in leakage and in the internal power of the
+registers, which both depend on the values that the registers hold.
 
 .. image:: images/hic_clock_tree.png
    :width: 640
 
-The picture shows the clock nets of the same layout, with the free-running trees in red, the gated trees in
-blue and the gates in black. The red part is the root chain from the clock pins on the south edge and the
-H-tree of root nets that feeds the gates.
+The picture shows the clock nets of the layout of run ``signoff_final``, with the free-running trees in red,
+the gated trees in blue and the gates in black. The red part is the root chain from the clock pins on the south
+edge and the H-tree of root nets that feeds the gates.
 
 The 70 registers that stay clocked are state that must see every cycle, so that a sample or a transfer can be
 taken at once. They are spread over the sequencer, the input stage, the engine's control, the configuration
@@ -130,14 +200,14 @@ changes brought it down:
   when the next state differs, so their gates stay off while idle. The registers that stay clocked now draw
   0.286 mW, against 1.153 mW in run ``signoff_eco``.
 
-At 17.80 mW of sustained power the limit is 0.15 x 17.80 = 2.67 mW, which leaves 0.57 mW of margin to the
-idle figure.
+The figures of run ``signoff_eco`` and the three changes are at the typical corner. There the limit is
+0.15 x 17.80 = 2.67 mW on run ``signoff_final``, which leaves 0.57 mW of margin to the idle figure.
 
 Figures for integration
 -----------------------
 
-The table gives the block's whole power per mode at the typical corner, standard cells and SRAMs together, and
-the current it draws from the 1.20 V supply.
+The table gives the block's whole power per mode at the typical corner on the layout of run ``signoff_final``,
+standard cells and SRAMs together, and the current it draws from the 1.20 V supply.
 
 =========================================  ==========  ============  ==============================
 Mode                                       Power (mW)  Current (mA)  Source
@@ -160,13 +230,16 @@ so this is the figure to budget for digital reception. The sustained figure is t
 samples arrive as fast as the block takes them.
 
 In shift mode ``scan_en`` opens every clock gate and both clocks run at 25 MHz, so all flops and both trees
-toggle. That mode is used only on the tester. Leakage is given at 25 C only.
+toggle. That mode is used only on the tester. The table holds the leakage at 25 C. At 125 C the standard cells
+leak about 0.05 mW, as the results above give.
 
 Repeating the measurement
 -------------------------
 
-``make idle-power`` writes its report to ``build/power/idle_power.txt`` and fails while the ratio is over the
-limit. Its table ``power in mW`` gives the rows of the results table above, its list of the free-running trees
-gives the idle breakdown, and its estimate line gives the reception figure. After a new layout these figures
-are replaced together, with the name of the run that made them. ``make idle-power-fails`` runs the script on
-idle activity written under the RTL hierarchy, which annotates no pin, and passes only if the script refuses it.
+``make idle-power`` writes its report to ``build/power/idle_power.txt`` and fails while either idle ratio is
+over the limit at the slow corner. The report has one section for each corner. Its table ``power in mW`` gives
+the rows of the results tables above, its list of the free-running trees gives the idle breakdown, and its
+estimate line gives the reception figure. The last lines give both ratios at both corners. After a new layout
+these figures are replaced together, with the name of the run that made them. ``make idle-power-fails`` runs
+the script on idle activity written under the RTL hierarchy, which annotates no pin, and passes only if the
+script refuses it.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Idle against sustained standard-cell power of the final netlist, from the testbench's idle and workload runs
+# Idle against sustained standard-cell power of the final netlist, from the testbench's own runs
 
 import argparse
 import os
@@ -20,6 +20,9 @@ SYMBOL_CYCLES = 69120
 CLOCK_PS = 10000
 SAMPLE_RATE = 744187.5
 PARTS = ("ungated", "gated", "registers_ungated", "registers_gated", "combinational", "sram")
+CORNERS = {"slow": ("slow_1p08V_125C", "1.08 V, 125 C"), "typ": ("typ_1p20V_25C", "1.20 V, 25 C")}
+JUDGED = "slow"
+IDLE_TESTS = {"idle": "idle", "after_traffic": "idle_after_traffic"}
 SRAMS = [
     "RM_IHPSG13_1P_1024x64_c2_bm_bist",
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
@@ -208,22 +211,24 @@ def write_window(segments, first, last, target):
     return start, length
 
 
-def idle_activity(binary, out, slots):
-    folder = out / "idle"
-    text, first_seconds = simulate(binary, "idle", [], folder / "figures", slots)
+def idle_activity(name, binary, out, slots):
+    # The first run finds the window and the second traces it, so both must print the same one.
+    test = IDLE_TESTS[name]
+    folder = out / name
+    text, first_seconds = simulate(binary, test, [], folder / "figures", slots)
     start = figure(text, "idle_start_ns")
     end = figure(text, "idle_end_ns")
-    text, seconds = simulate(binary, "idle", [f"+window_start_ns={start}", f"+window_end_ns={end}",
-                                              f"+saif_prefix={folder}/segment"], folder, slots)
+    text, seconds = simulate(binary, test, [f"+window_start_ns={start}", f"+window_end_ns={end}",
+                                            f"+saif_prefix={folder}/segment"], folder, slots)
     if figure(text, "idle_start_ns") != start or figure(text, "idle_end_ns") != end:
-        raise MeasurementError("the traced idle run printed another idle window than the first")
+        raise MeasurementError(f"the traced {test} run printed another idle window than the first")
     segments = [read_segment(folder / f"segment{number}.saif") for number in range(2)]
     window_start, length = write_window(segments, 1, 1, folder / "window.saif")
     if window_start != start * 1000 or length != (end - start) * 1000:
-        raise MeasurementError(f"idle window {window_start} + {length} ps, the run printed {start} to {end} ns")
-    log(f"idle: window {start} to {end} ns")
-    return ({"idle": folder / "window.saif"}, first_seconds + seconds,
-            f"{start:,} to {end:,} ns as the idle run prints it ({(end - start) * 1000 // CLOCK_PS:,} clk cycles)")
+        raise MeasurementError(f"{test} window {window_start} + {length} ps, the run printed {start} to {end} ns")
+    log(f"{test}: window {start} to {end} ns")
+    return ({name: folder / "window.saif"}, first_seconds + seconds,
+            f"{start:,} to {end:,} ns as the {test} run prints it ({(end - start) * 1000 // CLOCK_PS:,} clk cycles)")
 
 
 def workload_window():
@@ -259,12 +264,12 @@ def workload_activity(binary, out, slots):
 
 
 # Power on the routed database
-def power(args, name, saif, out, slots):
-    folder = out / "power"
+def power(args, corner, name, saif, out, slots):
+    folder = out / "power" / corner
     folder.mkdir(parents=True, exist_ok=True)
-    env = dict(os.environ, POWER_ODB=str(args.odb), POWER_SDC=str(args.sdc), POWER_SPEF=str(args.spef),
-               POWER_SAIF=str(readable(saif, "activity file")), POWER_SCOPE=SCOPE,
-               POWER_RESULT=str(folder / name))
+    env = dict(os.environ, POWER_ODB=str(args.odb), POWER_SDC=str(args.sdc), POWER_SPEF=str(args.spef[corner]),
+               POWER_CORNER=CORNERS[corner][0], POWER_SAIF=str(readable(saif, "activity file")),
+               POWER_SCOPE=SCOPE, POWER_RESULT=str(folder / name))
     command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(ROOT / "scripts/idle_power.tcl")]
     result = folder / f"{name}.txt"
     if result.exists():
@@ -272,7 +277,7 @@ def power(args, name, saif, out, slots):
     status, seconds = run(command, folder / f"{name}.log", slots, 1800, env=env)
     text = (folder / f"{name}.log").read_text()
     if status != 0 or not result.is_file() or re.search(r"^\[ERROR", text, flags=re.M):
-        raise MeasurementError(f"OpenROAD failed on {name}, see {folder / (name + '.log')}")
+        raise MeasurementError(f"OpenROAD failed on {name} at {corner}, see {folder / (name + '.log')}")
     records = [line.split() for line in result.read_text().splitlines()]
     groups = {fields[1]: [float(value) for value in fields[2:6]] for fields in records if fields[0] == "group"}
     values = {fields[0]: fields[1:] for fields in records if fields[0] in ("annotation", "spef", "clock")}
@@ -280,9 +285,9 @@ def power(args, name, saif, out, slots):
              for fields in records if fields[0] == "part"}
     if set(groups) != {"total", "sequential", "combinational", "clock", "macro", "pad"} or len(values) != 3 \
             or set(parts) != set(PARTS):
-        raise MeasurementError(f"OpenROAD wrote an incomplete result for {name}, see {result}")
+        raise MeasurementError(f"OpenROAD wrote an incomplete result for {name} at {corner}, see {result}")
     annotated, pins = int(values["annotation"][0]), int(values["annotation"][1])
-    log(f"{name}: power read in {seconds:.0f} s")
+    log(f"{name}: power at {corner} read in {seconds:.0f} s")
     return {
         "standard": groups["total"][3] - groups["macro"][3],
         "groups": groups,
@@ -405,72 +410,91 @@ def enabled_text(entry):
     return "root" if entry is None or entry["enabled"] is None else f"{100 * entry['enabled']:.1f}%"
 
 
-def clock_report(idle, load):
-    idle_sources, idle_branches = clock_tree(idle)
-    load_sources, load_branches = clock_tree(load)
+def clock_report(results):
+    trees = {name: clock_tree(results[name]) for name in ("idle", "after_traffic", "workload")}
+    idle_sources, idle_branches = trees["idle"]
+    after_sources, after_branches = trees["after_traffic"]
+    load_branches = trees["workload"][1]
+    empty = {"power": 0.0}
     lines = ["Clock branches, each a clock port's own tree or a gate below it with every gate nested in it.",
-             "Power is that of the gates, clock buffers and registers of the branch, in mW.",
-             f"{'branch':<38}{'enabled':>8}{'gates':>6}{'buffers':>8}{'registers':>10}{'buffers':>9}"
-             f"{'registers':>10}{'idle':>8}{'workload':>9}  registers by unit"]
-    ranked = sorted(idle_branches.items(), key=lambda item: -item[1]["power"])
-    shown = [item for item in ranked if item[1]["power"] > 20e-6]
+             "Power is that of the gates, clock buffers and registers of the branch, in mW. Enabled is the share of",
+             "clk cycles in which the branch's own gate is open, idle and after traffic.",
+             f"{'branch':<38}{'enabled':>8}{'after':>8}{'gates':>6}{'buffers':>8}{'registers':>10}"
+             f"{'idle':>8}{'after':>8}{'workload':>9}  registers by unit"]
+
+    # ranked by the larger of the two idle figures, so that a branch awake only after traffic is shown
+    def idle_power(item):
+        return max(item[1]["power"], after_branches.get(item[0], empty)["power"])
+
+    ranked = sorted(idle_branches.items(), key=lambda item: -idle_power(item))
+    shown = [item for item in ranked if idle_power(item) > 20e-6]
     for name, total in shown:
-        load_power = load_branches.get(name, {"power": 0.0})["power"]
-        lines.append(f"{name:<38}{enabled_text(idle_sources[name]):>8}{total['gates']:>6}{total['buffers']:>8}"
-                     f"{total['registers']:>10}{total['buffer'] * 1e3:>9.3f}{total['register'] * 1e3:>10.3f}"
-                     f"{total['power'] * 1e3:>8.3f}{load_power * 1e3:>9.3f}  "
+        after = after_branches.get(name, empty)["power"]
+        load = load_branches.get(name, empty)["power"]
+        lines.append(f"{name:<38}{enabled_text(idle_sources[name]):>8}{enabled_text(after_sources.get(name)):>8}"
+                     f"{total['gates']:>6}{total['buffers']:>8}{total['registers']:>10}"
+                     f"{total['power'] * 1e3:>8.3f}{after * 1e3:>8.3f}{load * 1e3:>9.3f}  "
                      f"{unit_list(total['units'], 6 if name.startswith('port:') else 3)}")
     rest = ranked[len(shown):]
     if rest:
-        lines.append(f"{len(rest)} more branches, all gated off while idle: "
+        lines.append(f"{len(rest)} more branches, all gated off while idle and after traffic: "
                      f"{sum(total['power'] for _, total in rest) * 1e3:.3f} mW idle, "
-                     f"{sum(load_branches.get(name, {'power': 0.0})['power'] for name, _ in rest) * 1e3:.3f} mW workload")
+                     f"{sum(after_branches.get(name, empty)['power'] for name, _ in rest) * 1e3:.3f} mW after "
+                     f"traffic, {sum(load_branches.get(name, empty)['power'] for name, _ in rest) * 1e3:.3f} mW "
+                     f"workload")
     for name, entry in idle_sources.items():
         if name.startswith("port:") and entry["buffers"]:
             lines.append(f"Clock buffers of {name}: {unit_list(entry['masters'], 4)}")
     for name, entry in idle_sources.items():
         if entry.get("macros"):
             lines.append(f"SRAM clock pins on {name}: {', '.join(entry['macros'])}")
-    awake = sorted(((name, entry) for name, entry in idle_sources.items()
-                    if entry["enabled"] is not None and entry["enabled"] > 0.01), key=lambda item: -item[1]["enabled"])
-    lines.append("Gates enabled in more than 1% of idle clk cycles: " +
-                 (", ".join(f"{name} {enabled_text(entry)} ({entry['registers']} registers)" for name, entry in awake)
-                  or "none"))
+    for label, sources in (("idle", idle_sources), ("after traffic", after_sources)):
+        awake = sorted(((name, entry) for name, entry in sources.items()
+                        if entry["enabled"] is not None and entry["enabled"] > 0.01),
+                       key=lambda item: -item[1]["enabled"])
+        lines.append(f"Gates enabled in more than 1% of clk cycles ({label}): " +
+                     (", ".join(f"{name} {enabled_text(entry)} ({entry['registers']} registers)"
+                                for name, entry in awake) or "none"))
+
+    # gates whose share of open cycles differs between the two idle windows
+    changed = []
+    for name, entry in after_sources.items():
+        before = idle_sources.get(name)
+        if entry["enabled"] is None or before is None or before["enabled"] is None:
+            continue
+        if abs(entry["enabled"] - before["enabled"]) > 0.01:
+            changed.append(f"{name} {enabled_text(before)} to {enabled_text(entry)} ({entry['registers']} registers: "
+                           f"{unit_list(entry['units'], 3)})")
+    lines.append("Gates open more or less often after traffic than idle: " + (", ".join(changed) or "none"))
     lines.append("")
     return lines
 
 
-def report(args, results, windows, timings, out):
-    lines = []
+def ratio(results, name, against="workload"):
+    load = results[against]["standard"]
+    return 100.0 * results[name]["standard"] / load if load > 0 else float("inf")
+
+
+def corner_report(corner, results):
     idle = results["idle"]
     load = results["workload"]
-    ratio = 100.0 * idle["standard"] / load["standard"] if load["standard"] > 0 else float("inf")
-
-    lines.append(f"Standard-cell power at the typical corner (1.20 V, 25 C) on {args.odb}")
-    lines.append(f"parasitics: {args.spef}")
-    lines.append(f"idle window: {windows['idle']}")
-    lines.append(f"workload window: {windows['workload']}")
-    lines.append("")
+    lines = [f"Standard-cell power at the {corner} corner ({CORNERS[corner][1]})" +
+             (", where the limit applies" if corner == JUDGED else ", for comparison")]
 
     # power by part
     rows = [("ungated", "ungated clock tree"), ("gated", "gated clock trees"), ("registers", "registers"),
             ("registers_ungated", "  on a free-running clock"), ("registers_gated", "  behind a clock gate"),
             ("combinational", "combinational logic"), ("leakage", "leakage"), ("standard", "standard cells"),
             ("sram", "SRAMs")]
-    lines.append(f"{'power in mW':<28}{'cells':>7}" + "".join(f"{name:>10}" for name in results))
+    lines.append(f"{'power in mW':<28}{'cells':>7}" + "".join(f"{name:>14}" for name in results))
     for key, label in rows:
         cells = idle["split"][key][1]
         lines.append(f"{label:<28}{cells if cells is not None else '-':>7}" +
-                     "".join(f"{result['split'][key][0] * 1e3:>10.3f}" for result in results.values()))
-    lines.append(f"{'annotated pins (%)':<35}" + "".join(f"{result['coverage']:>10.2f}" for result in results.values()))
-    lines.append(f"{'idle over this activity (%)':<35}" +
-                 "".join(f"{100.0 * idle['standard'] / result['standard']:>10.2f}"
-                         if result is not idle and result["standard"] > 0 else f"{'-':>10}"
-                         for result in results.values()))
-    lines.append("The ungated tree holds the buffers, inverters and dummy loads of the free-running clk and pclk trees.")
-    lines.append("It also holds the internal power of the root gates, while the nets that they drive belong to the "
-                 "gated trees.")
-    lines.append("Leakage is that of every standard cell, and SRAMs are left out of the standard cells.")
+                     "".join(f"{result['split'][key][0] * 1e3:>14.3f}" for result in results.values()))
+    lines.append(f"{'annotated pins (%)':<35}" + "".join(f"{result['coverage']:>14.2f}" for result in results.values()))
+    for name, label in (("idle", "idle over this activity (%)"), ("after_traffic", "after traffic over it (%)")):
+        lines.append(f"{label:<35}" + "".join(f"{ratio(results, name, other):>14.2f}" if other not in IDLE_TESTS
+                                              else f"{'-':>14}" for other in results))
     lines += ungated_report(idle)
 
     # The gated units do a fixed amount of work for each symbol, so at the specified input rate the
@@ -486,36 +510,65 @@ def report(args, results, windows, timings, out):
                  f"{(idle['split']['standard'][0] + share * above) * 1e3:.3f} mW standard cells, "
                  f"{(idle['split']['sram'][0] + share * sram_above) * 1e3:.3f} mW SRAMs.")
     lines.append("")
+    return lines + clock_report(results)
 
-    lines += clock_report(idle, load)
+
+def report(args, results, windows, timings, out):
+    lines = [f"Standard-cell power of {args.odb}"]
+    lines += [f"parasitics at {corner}: {args.spef[corner]}" for corner in CORNERS]
+    lines += [f"{name.replace('_', ' ')} window: {window}" for name, window in windows.items()]
+    lines.append("The ungated tree holds the buffers, inverters and dummy loads of the free-running clk and pclk trees.")
+    lines.append("It also holds the internal power of the root gates, while the nets that they drive belong to the "
+                 "gated trees.")
+    lines.append("Leakage is that of every standard cell, and SRAMs are left out of the standard cells.")
+    lines.append("")
+    for corner in CORNERS:
+        lines += corner_report(corner, results[corner])
 
     failures = []
-    for name, result in results.items():
-        # the parts must add up to OpenSTA's own totals
-        added = result["split"]["standard"][0]
-        if abs(added - result["standard"]) > 1e-3 * result["standard"] + 1e-9:
-            failures.append(f"{name}: the parts add up to {added * 1e3:.3f} mW, all standard cells give "
-                            f"{result['standard'] * 1e3:.3f} mW")
-        if abs(result["split"]["sram"][0] - result["groups"]["macro"][3]) > 1e-3 * result["groups"]["macro"][3] + 1e-9:
-            failures.append(f"{name}: the SRAM instances add up to {result['split']['sram'][0] * 1e3:.3f} mW, "
-                            f"the macro group gives {result['groups']['macro'][3] * 1e3:.3f} mW")
-        if result["coverage"] < args.coverage:
-            failures.append(f"{name} annotation coverage {result['coverage']:.1f}% is below {args.coverage:g}%")
-        missing, listed, nets = result["spef"]
-        if nets == 0 or missing > 0.01 * nets:
-            failures.append(f"{name}: {missing} of {nets} nets have no parasitics")
-        elif missing and name == "idle":
-            lines.append(f"note: {missing} loaded nets of {nets} have no parasitics")
-    if ratio > args.limit:
-        failures.append(f"ratio {ratio:.2f}% is over {args.limit:g}%")
+    for corner in CORNERS:
+        for name, result in results[corner].items():
+            # the parts must add up to OpenSTA's own totals
+            added = result["split"]["standard"][0]
+            if abs(added - result["standard"]) > 1e-3 * result["standard"] + 1e-9:
+                failures.append(f"{name} at {corner}: the parts add up to {added * 1e3:.3f} mW, all standard cells "
+                                f"give {result['standard'] * 1e3:.3f} mW")
+            macro = result["groups"]["macro"][3]
+            if abs(result["split"]["sram"][0] - macro) > 1e-3 * macro + 1e-9:
+                failures.append(f"{name} at {corner}: the SRAM instances add up to "
+                                f"{result['split']['sram'][0] * 1e3:.3f} mW, the macro group gives {macro * 1e3:.3f} mW")
+            if result["coverage"] < args.coverage:
+                failures.append(f"{name} annotation coverage {result['coverage']:.1f}% is below {args.coverage:g}% "
+                                f"at {corner}")
+            missing, listed, nets = result["spef"]
+            if nets == 0 or missing > 0.01 * nets:
+                failures.append(f"{name} at {corner}: {missing} of {nets} nets have no parasitics")
+            elif missing and name == "idle":
+                lines.append(f"note: {missing} loaded nets of {nets} have no parasitics at {corner}")
+
+    # the limit applies at the target's corner, and typical is reported beside it
+    ratios = {corner: {name: ratio(results[corner], name) for name in IDLE_TESTS} for corner in CORNERS}
+    lines.append(f"{'idle over sustained (%)':<28}" + "".join(f"{corner:>10}" for corner in CORNERS))
+    for name in IDLE_TESTS:
+        lines.append(f"{name.replace('_', ' '):<28}" + "".join(f"{ratios[corner][name]:>10.2f}" for corner in CORNERS))
+    for name in IDLE_TESTS:
+        if ratios[JUDGED][name] > args.limit:
+            failures.append(f"{name.replace('_', ' ')} ratio {ratios[JUDGED][name]:.2f}% at {JUDGED} is over "
+                            f"{args.limit:g}%")
     lines.append("run times: " + ", ".join(f"{name} {seconds:.0f} s" for name, seconds in timings.items()))
     for failure in failures:
         lines.append(f"FAIL {failure}")
 
     verdict = "FAIL" if failures else "PASS"
-    coverage = min(result["coverage"] for result in results.values())
-    summary = (f"IDLE POWER {verdict}: idle {idle['standard'] * 1e3:.3f} mW, sustained {load['standard'] * 1e3:.3f} mW, "
-               f"ratio {ratio:.2f}% (limit {args.limit:g}%), annotated pins {coverage:.2f}% or more")
+    judged = results[JUDGED]
+    coverage = min(result["coverage"] for corner in CORNERS for result in results[corner].values())
+    others = ", ".join(f"at {corner} {ratios[corner]['idle']:.2f}% and {ratios[corner]['after_traffic']:.2f}%"
+                       for corner in CORNERS if corner != JUDGED)
+    summary = (f"IDLE POWER {verdict}: at {JUDGED} idle {judged['idle']['standard'] * 1e3:.3f} mW, after traffic "
+               f"{judged['after_traffic']['standard'] * 1e3:.3f} mW, sustained "
+               f"{judged['workload']['standard'] * 1e3:.3f} mW, ratios {ratios[JUDGED]['idle']:.2f}% and "
+               f"{ratios[JUDGED]['after_traffic']:.2f}% (limit {args.limit:g}%), {others}, "
+               f"annotated pins {coverage:.2f}% or more")
     lines.append(summary)
     (out / "idle_power.txt").write_text("\n".join(lines) + "\n")
     log(f"report in {out / 'idle_power.txt'}")
@@ -529,16 +582,20 @@ def main():
     parser = argparse.ArgumentParser(description="Idle against sustained standard-cell power of the final netlist")
     parser.add_argument("--netlist", type=Path, default=RESULTS / "6_final.v")
     parser.add_argument("--odb", type=Path, default=RESULTS / "6_final.odb")
-    parser.add_argument("--spef", type=Path, default=RESULTS / "typ_1p20V_25C.spef")
+    for corner, (name, _) in CORNERS.items():
+        parser.add_argument(f"--{corner}-spef", type=Path, default=RESULTS / f"{name}.spef")
     parser.add_argument("--sdc", type=Path, default=RESULTS / "6_final.sdc")
     parser.add_argument("--out", type=Path, default=ROOT / "build/power")
     parser.add_argument("--model", type=Path, help="simulation build folder, OUT/model unless given")
-    parser.add_argument("--limit", type=float, default=15.0, help="idle over sustained, percent")
+    parser.add_argument("--limit", type=float, default=15.0, help="idle over sustained at the slow corner, percent")
     parser.add_argument("--coverage", type=float, default=90.0, help="least share of annotated pins, percent")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--idle-saif", type=Path, help="idle activity to use instead of the idle run")
+    parser.add_argument("--after-traffic-saif", type=Path,
+                        help="idle activity after traffic to use instead of the idle_after_traffic run")
     parser.add_argument("--workload-saif", type=Path, help="workload activity to use instead of the workload run")
     args = parser.parse_args()
+    args.spef = {corner: getattr(args, f"{corner}_spef") for corner in CORNERS}
 
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
@@ -546,32 +603,37 @@ def main():
     slots = threading.BoundedSemaphore(max(1, args.threads))
     started = time.time()
     try:
-        for path, what in ((args.odb, "database"), (args.spef, "parasitics"), (args.sdc, "constraints")):
+        for path, what in ((args.odb, "database"), (args.sdc, "constraints"),
+                           *((args.spef[corner], f"{corner} parasitics") for corner in CORNERS)):
             readable(path, what)
+        given = {"idle": args.idle_saif, "after_traffic": args.after_traffic_saif, "workload": args.workload_saif}
         binary = None
-        if not args.idle_saif or not args.workload_saif:
+        if not all(given.values()):
             binary = build(args, threading.BoundedSemaphore(1))
 
         # Each run goes from its simulation straight on to its power reads, so the idle reads overlap
         # the workload simulation.
-        def measure(name, simulation, given):
-            if given:
-                files, seconds, window = {name: given}, 0.0, f"given as {given}"
+        def measure(name):
+            if given[name]:
+                files, seconds, window = {name: given[name]}, 0.0, f"given as {given[name]}"
+            elif name in IDLE_TESTS:
+                files, seconds, window = idle_activity(name, binary, out, slots)
             else:
-                files, seconds, window = simulation(binary, out, slots)
-            with ThreadPoolExecutor(max_workers=len(files)) as pool:
-                jobs = {part: pool.submit(power, args, part, saif, out, slots) for part, saif in files.items()}
-                return {part: job.result() for part, job in jobs.items()}, seconds, window
+                files, seconds, window = workload_activity(binary, out, slots)
+            with ThreadPoolExecutor(max_workers=len(files) * len(CORNERS)) as pool:
+                jobs = {(corner, part): pool.submit(power, args, corner, part, saif, out, slots)
+                        for corner in CORNERS for part, saif in files.items()}
+                return {key: job.result() for key, job in jobs.items()}, seconds, window
 
-        with ThreadPoolExecutor(max_workers=2) as pool:
-            idle_job = pool.submit(measure, "idle", idle_activity, args.idle_saif)
-            load_job = pool.submit(measure, "workload", workload_activity, args.workload_saif)
-            idle_results, idle_seconds, idle_window = idle_job.result()
-            load_results, load_seconds, load_window = load_job.result()
-        results = {**idle_results, **load_results}
-        windows = {"idle": idle_window, "workload": load_window}
-        timings = {"idle simulation": idle_seconds, "workload simulation": load_seconds,
-                   "total": time.time() - started}
+        names = ("idle", "after_traffic", "workload")
+        with ThreadPoolExecutor(max_workers=len(names)) as pool:
+            jobs = {name: pool.submit(measure, name) for name in names}
+            measured = {name: job.result() for name, job in jobs.items()}
+        results = {corner: {part: result for name in names for (where, part), result in measured[name][0].items()
+                            if where == corner} for corner in CORNERS}
+        windows = {name: measured[name][2] for name in names}
+        timings = {f"{name.replace('_', ' ')} simulation": measured[name][1] for name in names}
+        timings["total"] = time.time() - started
         return report(args, results, windows, timings, out)
     except MeasurementError as error:
         print(f"IDLE POWER FAIL: {error}")

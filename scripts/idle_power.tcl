@@ -1,20 +1,21 @@
-# Standard-cell power of the routed block on one activity file, typical corner
+# Standard-cell power of the routed block on one activity file at one corner
 set result [open $::env(POWER_RESULT).txt w]
 
 proc record { args } {
   puts $::result [join $args " "]
 }
 
-# design, typical libraries, constraints and parasitics
+# design, libraries of the corner, constraints and parasitics
 read_db $::env(POWER_ODB)
 set block [ord::get_db_block]
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set corner $::env(POWER_CORNER)
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
 set srams {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match RM_IHPSG13_* $master] && $master ni $srams } {
     lappend srams $master
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_${corner}.lib
   }
 }
 read_sdc $::env(POWER_SDC)
