@@ -11,9 +11,9 @@ spectrum memory.
 .. image:: images/hic_units.png
    :width: 640
 
-The picture is the final layout of run ``signoff_final`` with its standard cells coloured by unit (``make
-images``). Cells with flat names take the unit that most of their neighbours hold, and clock cells that of the
-registers below them.
+The picture is the final layout of run ``signoff_1_1`` (release 1.1) with its standard cells coloured by unit
+(``make images``). Cells with flat names take the unit that most of their neighbours hold, and clock cells that
+of the registers below them. The small grey blocks spread over the logic are the spare-cell clusters.
 
 Outline
 -------
@@ -171,28 +171,39 @@ branches whose gate holds a few registers only, which are the earliest.
 
 The clock tree check (``make check-clock-tree``) reads each sink's arrival midway between its early and late
 paths under the mode's 5% derates, which is the nominal insertion delay that the chip balances against. On the
-layout of run ``signoff_final`` the figures are:
+layouts of release 1.0 (run ``signoff_final``) and release 1.1 (run ``signoff_1_1``) the figures are:
 
-=========================================  ===========  ===========  ===========  ==========
-Figure                                     slow (ns)    typ (ns)     fast (ns)    Limit (ns)
-=========================================  ===========  ===========  ===========  ==========
-insertion at the tree stage                2.38         1.68         1.27         2.7
-skew at the tree stage                     0.40         0.29         0.22         0.6
-insertion, routed                          2.14         1.38         0.94         2.7
-skew, routed, SRAM clock pins included     0.56         0.38         0.26         0.6
-=========================================  ===========  ===========  ===========  ==========
+=========================================  ====================  ====================  ====================  ==========
+Figure                                     slow (ns)             typ (ns)              fast (ns)             Limit (ns)
+=========================================  ====================  ====================  ====================  ==========
+insertion at the tree stage, 1.0 / 1.1     2.38 / 2.39         1.68 / 1.69         1.27 / 1.27         2.7
+skew at the tree stage, 1.0 / 1.1          0.40 / 0.40         0.29 / 0.28         0.22 / 0.21         0.6
+insertion, routed, 1.0 / 1.1               2.14 / 2.16         1.38 / 1.37         0.94 / 0.94         2.7
+skew, routed, 1.0 / 1.1                    0.56 / 0.55         0.38 / 0.36         0.26 / 0.25         0.6
+=========================================  ====================  ====================  ====================  ==========
 
 The router takes long clock nets to Metal4 and above, whose resistance in the flow's table is a quarter of
-Metal2's, so routed insertion comes out below the estimate. The skew grows instead, because the SRAM clock pins
-gain most, and the earliest sink is an SRAM clock pin 0.30 ns ahead of the register mean. That leaves 0.04 ns
-of the skew limit at slow.
+Metal2's, so routed insertion comes out below the estimate. The skew grows instead, because the branches with
+long wires gain most. In release 1.0 those were the SRAM clock pins, which hung on mid buffers a leaf stage
+early, and the spectrum memory's pin ended 0.30 ns ahead of the register mean, which left 0.04 ns of the skew
+limit at slow.
 
-An SRAM clock pin hangs on a mid buffer in place of a leaf, so it is clocked about one leaf stage (0.1 to 0.3 ns)
-ahead of the registers around it. Data into an SRAM then leaves its flops after the SRAM has sampled. The SRAM
-inputs' hold times at slow (0.85 to 0.99 ns) are still far longer than that, so most of the hold margin there is
-made up by delay cells, which the routed repair adds on the nets into the SRAMs. The SRAM read path gains the same
-time, and the SRAMs' write setup times are small or negative (review finding R9). A mid buffer drives at most
-eight pins, SRAM clock pins included.
+From release 1.1 every SRAM clock pin has a leaf buffer of its own below a mid buffer, so it sits at the
+registers' depth. At the tree stage this moves the SRAM pins from 2.02 to 2.24 ns to 2.12 to 2.34 ns at slow,
+against a register mean of 2.26 ns, and on the routed layout they lie within the registers' spread
+(1.66 to 1.89 ns against a mean of 1.87 ns at slow). The skew is then set by registers, from the configuration
+registers, whose gate serves a few flops near the root, to the lane taps at the far end of the front. The SRAM
+read paths give up the time the pins lose, which they can spare (at least 1.13 ns of setup slack at slow in
+run ``signoff_final``). The SRAM inputs' hold times at slow (0.85 to 0.99 ns) are far longer than any clock
+offset, so the hold margin there is made up by delay cells, which the routed repair adds on the nets into the
+SRAMs, a few more than in release 1.0. The SRAMs' write setup times are small or negative (review finding R9).
+A mid buffer drives at most eight pins, SRAM leaves included.
+
+The tree builder can add dummy loads, inverters that drive nothing, to even out the loads on the root nets. On
+the placement of release 1.1 its trees with them (22 ``sg13g2_inv_2``) and without them gave the same
+insertion and skew within 5 ps at every corner (2.439 and 2.434 ns, 0.425 and 0.426 ns at slow, run
+``tree_sram_leaf``), so the root nets are built without them (``-dont_use_dummy_load``) and their idle power
+is saved.
 
 The enable of a gate at the root is launched by registers at the full insertion delay and must settle before the
 gate's clock rises about 0.6 ns earlier. The enable paths are timed as clock gating checks and repaired with

@@ -55,7 +55,7 @@ Run                             Window
                                 exactly 69,120 cycles or the window would not line up.
 ==============================  ================================================================================
 
-Activity is annotated on 188,326 of 188,459 pins (99.93%) in every window of the layout of commit ``a1cc191 (run ``signoff_1_1``)``
+Activity is annotated on 188,326 of 188,459 pins (99.93%) in every window of the layout of run ``signoff_1_1``
 (184,533 of 184,627 on run ``signoff_final``), and the script fails below 90% at either corner. The pins left
 are the inputs of the antenna diodes. Every loaded net carries parasitics. The gate-level simulation has no
 delays, so glitches are not counted. The SRAM figures come from the kit's Liberty only, so they are estimates.
@@ -87,8 +87,9 @@ Results
 -------
 
 Two layouts are measured, each with sign-off's SPEF of that layout at each corner. The first is the layout of
-run ``signoff_final`` (release 1.0). The second is the first layout with REVISION and the spare cells, which
-``make signoff`` builds from a clean checkout of commit ``a1cc191 (run ``signoff_1_1``)``, measured before its sign-off had ended.
+run ``signoff_final`` (release 1.0). The second is the layout of release 1.1, run ``signoff_1_1``, which
+``make signoff`` built from a clean checkout of commit a1cc191. The script that measures it is of a later commit
+(c0df96b), run on that layout by hand.
 Figures are in mW.
 
 ==================================  ==========  ========  ============  ========
@@ -97,12 +98,12 @@ Layout and window                   Slow        Ratio     Typical       Ratio
 ``signoff_final``, idle             1.733       11.77%    2.099         11.79%
 ``signoff_final``, after traffic    1.735       11.78%    2.099         11.79%
 ``signoff_final``, sustained        14.726                17.804
-``a1cc191 (run ``signoff_1_1``)``, idle                   1.714       11.71%    2.075         11.72%
-``a1cc191 (run ``signoff_1_1``)``, after traffic          1.716       11.72%    2.076         11.72%
-``a1cc191 (run ``signoff_1_1``)``, sustained              14.641                17.707
+``signoff_1_1``, idle               1.714       11.71%    2.075         11.72%
+``signoff_1_1``, after traffic      1.716       11.72%    2.076         11.72%
+``signoff_1_1``, sustained          14.641                17.707
 ==================================  ==========  ========  ============  ========
 
-At the slow corner, idle standard-cell power on the layout of commit ``a1cc191 (run ``signoff_1_1``)`` is 11.71% of the sustained
+At the slow corner, idle standard-cell power on the layout of run ``signoff_1_1`` is 11.71% of the sustained
 figure and 11.72% after traffic, against the specification's 15%, so the block meets the target in both cases.
 At 14.64 mW of sustained power the limit is 2.20 mW, which leaves 0.48 mW of margin to the idle figure. Release
 1.0 gives 11.77% and 11.78%. The ratio hardly moves with the corner because nearly all of both figures is
@@ -124,7 +125,7 @@ standard cells           1.733            14.726             2.099            17
 SRAMs                    0.026            2.190              0.004            2.808
 =======================  =======  ======  =========  ======  =======  ======  =========  ======
 
-and on the layout of commit ``a1cc191 (run ``signoff_1_1``)``:
+and on the layout of run ``signoff_1_1``:
 
 =======================  =======  ======  =========  ======  =======  ======  =========  ======
 Part                     Idle     Share   Sustained  Share   Idle     Share   Sustained  Share
@@ -140,7 +141,7 @@ SRAMs                    0.026            2.190              0.004            2.
 =======================  =======  ======  =========  ======  =======  ======  =========  ======
 
 The two symbols of the workload window, measured apart, give 14.637 and 14.665 mW at slow on the layout of
-commit ``a1cc191 (run ``signoff_1_1``)`` (14.722 and 14.751 mW on run ``signoff_final``), so the sustained figure does not depend on
+run ``signoff_1_1`` (14.722 and 14.751 mW on run ``signoff_final``), so the sustained figure does not depend on
 which symbol is taken.
 
 From release 1.1 on, the bench reads REVISION after every reset. The layout of release 1.0 has no such
@@ -157,7 +158,7 @@ Every gate of a unit stays off for the whole idle window, and no combinational c
 is the free-running part of the trees and the few branches whose gate stays enabled:
 
 =======================================================  =====  ======  ======  =====  ======  ======
-\                                                        ``signoff_final``      ``a1cc191 (run ``signoff_1_1``)``
+\                                                        ``signoff_final``      ``signoff_1_1``
 -------------------------------------------------------  ---------------------  ---------------------
 Cells (idle), power in mW                                Count  Slow    Typ     Count  Slow    Typ
 =======================================================  =====  ======  ======  =====  ======  ======
@@ -169,10 +170,10 @@ registers behind the gates that stay enabled             70     0.228   0.286   
 =======================================================  =====  ======  ======  =====  ======  ======
 
 The gate row also holds the switching power of the gate outputs (0.013 mW at slow and 0.016 mW at typical on
-run ``signoff_final``, 0.016 and 0.020 mW on commit ``a1cc191 (run ``signoff_1_1``)``), which the row below it counts as well, so
+run ``signoff_final``, 0.016 and 0.020 mW on run ``signoff_1_1``), which the row below it counts as well, so
 the rows add up to slightly more than the idle figure.
 
-After traffic the same gates stay open (15 on run ``signoff_final``, 17 on commit ``a1cc191 (run ``signoff_1_1``)``) and every other
+After traffic the same gates stay open (15 on run ``signoff_final``, 17 on run ``signoff_1_1``) and every other
 gate stays closed for the whole window, as in the idle run, so no state of the stopped symbol keeps a unit
 clocked. The two idle figures differ by 0.002 mW at slow, in leakage and in the internal power of the
 registers, which both depend on the values that the registers hold.
@@ -180,7 +181,7 @@ registers, which both depend on the values that the registers hold.
 .. image:: images/hic_clock_tree.png
    :width: 640
 
-The picture shows the clock nets of the layout of run ``signoff_final``, with the free-running trees in red,
+The picture shows the clock nets of the layout of run ``signoff_1_1``, with the free-running trees in red,
 the gated trees in blue and the gates in black. The red part is the root chain from the clock pins on the south
 edge and the H-tree of root nets that feeds the gates.
 

@@ -105,8 +105,9 @@ Known gaps
 Netlist checks of our own
 -------------------------
 
-Sign-off simulates the bench on the synthesized and the final netlist. Four checks that it does not make run
-on the final netlist from ``make signoff``, and each is seen to fail on a bad input from ``tests/cases/``:
+Sign-off simulates the bench on the synthesized and the final netlist. Six checks that it does not make run
+on the final netlist or layout from ``make signoff``, and each is seen to fail on a bad input from
+``tests/cases/``:
 
 ==============================  ==============================================================================
 Check                           What it shows
@@ -116,9 +117,12 @@ Check                           What it shows
 ``make four-state``             Icarus, four-state, from every flop and SRAM output unknown: after both resets
                                 for 80 ns no control output (``sample_ready``, ``bin_valid``, ``apb_ready``,
                                 ``apb_slverr``, ``apb_rdata``, ``scan_out``) is unknown, for 256 idle cycles.
-``make idle-power``             The bench's idle and workload runs on the final netlist (Verilator), activity
-                                over 10,000 idle cycles and two steady symbols, typical corner with sign-off's
-                                parasitics: idle standard-cell power against 15% of the workload's.
+``make idle-power``             The bench's idle, idle-after-traffic and workload runs on the final netlist
+                                (Verilator), activity over 10,000 idle cycles each and two steady symbols, at
+                                the slow and typical corners with sign-off's parasitics: idle standard-cell
+                                power against 15% of the workload's, judged at slow.
+``make check-spares``           Every spare cell and REVISION tie of the plan in the final layout, with its
+                                master, place and orientation, fixed, inputs tied and output open.
 ``make check-views``            The hand-off views against the layout: the abstract's size, pins and layers
                                 against the database, and each timing model's setup, hold and clock-to-output
                                 against a timing run of the LVS netlist on the same SPEF, within 5 ps.
