@@ -34,6 +34,15 @@ estimate_parasitics -placement
 set setup_errors [sta::check_timing_cmd 0 1 1 1 1 1 1]
 foreach error $setup_errors {
   set message [lindex $error 0]
+
+  # Spare flops have their clock tied off until an ECO wires them, so only other unclocked pins fail.
+  if { [string match {*unclocked register*} $message] } {
+    set unclocked [lsearch -all -inline -not [lrange $error 1 end] spare_*]
+    if { [llength $unclocked] > 0 } {
+      fail "check_setup: $message $unclocked"
+    }
+    continue
+  }
   if { ![string match {*unconstrained endpoint*} $message] } {
     fail "check_setup: $message [lrange $error 1 end]"
     continue
