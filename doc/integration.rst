@@ -5,8 +5,8 @@ The canceller is delivered as one flat hard block, ``hic``, for the IHP SG13G2 P
 1,844.64 um, holds seven kit SRAMs, and runs on a 100 MHz core clock ``clk`` and an asynchronous 50 MHz APB
 clock ``pclk``. Its signal pins sit on the four edges by interface, its supply pins are TopMetal1 straps across
 the whole block, and TopMetal2 is left to the chip grid. What the ports do is specified in the interface
-document. Figures that depend on the layout come from run ``signoff_final``, the final layout, and each table
-that holds them names that run. That layout passes sign-off at every corner and in both modes.
+document. Figures that depend on the layout come from run ``signoff_1_1``, the layout of release 1.1, and each
+table that holds them names that run. That layout passes sign-off at every corner and in both modes.
 
 Outline and placement
 ---------------------
@@ -27,7 +27,7 @@ they are evenly spaced with no other pin between them. The flow places each pin 
 within its edge's window, so buses do not follow bit order.
 
 The tables of this section and the supply table under Supply and IR drop were printed from the abstract of run
-``signoff_final`` by::
+``signoff_1_1`` (release 1.1) by::
 
     python3 scripts/pin_map.py build/views/hic.lef
 
@@ -39,33 +39,33 @@ West edge (27 pins)
 ================  ====  ======  ============  ===========  ==========
 Pins              Dir.  Layer   y first (um)  y last (um)  Pitch (um)
 ================  ====  ======  ============  ===========  ==========
-``sample_i[11]``  in    Metal3  625.38
-``sample_i[3]``   in    Metal3  626.22
-``sample_i[1]``   in    Metal3  627.06
-``sample_i[6]``   in    Metal3  627.90
-``sample_i[9]``   in    Metal3  628.74
-``sample_i[4]``   in    Metal3  629.58
-``sample_i[8]``   in    Metal3  630.42
-``sample_i[2]``   in    Metal3  631.26
-``sample_i[7]``   in    Metal3  632.10
-``sample_q[11]``  in    Metal3  632.94
-``sample_i[5]``   in    Metal3  633.78
-``sample_q[10]``  in    Metal3  634.62
-``sample_i[10]``  in    Metal3  635.46
-``sample_i[0]``   in    Metal3  636.30
-``sample_q[2]``   in    Metal3  647.22
-``sample_q[4]``   in    Metal3  648.06
-``sample_q[6]``   in    Metal3  648.90
-``sample_q[1]``   in    Metal3  650.58
-``sample_q[0]``   in    Metal3  654.78
-``sample_q[3]``   in    Metal3  656.46
-``sample_q[7]``   in    Metal3  661.50
-``sample_q[9]``   in    Metal3  673.26
-``sample_q[8]``   in    Metal3  679.14
-``sample_q[5]``   in    Metal3  705.18
-``symbol_start``  in    Metal3  837.06
-``sample_valid``  in    Metal3  838.74
-``sample_ready``  out   Metal3  840.42
+``sample_q[6]``   in    Metal3  602.70
+``sample_i[10]``  in    Metal3  603.54
+``sample_q[2]``   in    Metal3  604.38
+``sample_q[3]``   in    Metal3  605.22
+``sample_i[11]``  in    Metal3  606.06
+``sample_i[8]``   in    Metal3  606.90
+``sample_i[9]``   in    Metal3  609.42
+``sample_i[5]``   in    Metal3  610.26
+``sample_i[6]``   in    Metal3  611.94
+``sample_i[1]``   in    Metal3  616.14
+``sample_q[4]``   in    Metal3  616.98
+``sample_q[1]``   in    Metal3  617.82
+``sample_i[4]``   in    Metal3  618.66
+``sample_q[0]``   in    Metal3  621.18
+``sample_i[0]``   in    Metal3  622.02
+``sample_i[3]``   in    Metal3  625.38
+``sample_i[2]``   in    Metal3  627.90
+``sample_i[7]``   in    Metal3  628.74
+``sample_q[8]``   in    Metal3  647.22
+``sample_q[9]``   in    Metal3  655.62
+``sample_q[11]``  in    Metal3  658.14
+``sample_q[10]``  in    Metal3  667.38
+``sample_q[5]``   in    Metal3  675.78
+``sample_q[7]``   in    Metal3  676.62
+``symbol_start``  in    Metal3  726.18
+``sample_valid``  in    Metal3  727.02
+``sample_ready``  out   Metal3  744.66
 ================  ====  ======  ============  ===========  ==========
 
 East edge (45 pins)
@@ -74,51 +74,51 @@ East edge (45 pins)
 =================  ====  ======  ============  ===========  ==========
 Pins               Dir.  Layer   y first (um)  y last (um)  Pitch (um)
 =================  ====  ======  ============  ===========  ==========
-``bin_index[8]``   out   Metal3  803.46
-``bin_valid``      out   Metal3  862.26
-``bin_index[7]``   out   Metal3  873.18
-``bin_index[0]``   out   Metal3  874.02
-``bin_index[5]``   out   Metal3  885.78
-``bin_index[6]``   out   Metal3  886.62
-``bin_index[1]``   out   Metal3  887.46
-``bin_ready``      in    Metal3  891.66
-``bin_index[9]``   out   Metal3  892.50
-``bin_index[10]``  out   Metal3  898.38
-``bin_index[4]``   out   Metal3  905.10
-``bin_index[3]``   out   Metal3  908.46
-``bin_index[2]``   out   Metal3  921.06
-``bin_q[1]``       out   Metal3  921.90
-``bin_i[0]``       out   Metal3  926.94
-``bin_i[14]``      out   Metal3  928.62
-``bin_i[1]``       out   Metal3  930.30
-``bin_q[0]``       out   Metal3  932.82
-``bin_q[2]``       out   Metal3  938.70
-``bin_i[2]``       out   Metal3  940.38
-``bin_i[6]``       out   Metal3  941.22
-``bin_q[14]``      out   Metal3  942.06
-``bin_q[15]``      out   Metal3  942.90
-``bin_i[10]``      out   Metal3  957.18
-``bin_q[10]``      out   Metal3  958.02
-``bin_i[15]``      out   Metal3  960.54
-``bin_q[9]``       out   Metal3  961.38
-``bin_q[12]``      out   Metal3  967.26
-``bin_i[12]``      out   Metal3  968.94
-``bin_i[13]``      out   Metal3  971.46
-``bin_q[13]``      out   Metal3  972.30
-``bin_i[11]``      out   Metal3  974.82
-``bin_q[3]``       out   Metal3  983.22
-``bin_i[3]``       out   Metal3  985.74
-``bin_i[9]``       out   Metal3  991.62
-``bin_q[5]``       out   Metal3  1,005.06
-``bin_q[8]``       out   Metal3  1,005.90
-``bin_i[8]``       out   Metal3  1,006.74
-``bin_i[7]``       out   Metal3  1,007.58
+``bin_index[6]``   out   Metal3  803.46
+``bin_valid``      out   Metal3  869.82
+``bin_index[2]``   out   Metal3  870.66
+``bin_index[3]``   out   Metal3  878.22
+``bin_index[0]``   out   Metal3  885.78
+``bin_index[8]``   out   Metal3  886.62
+``bin_index[5]``   out   Metal3  887.46
+``bin_index[1]``   out   Metal3  888.30
+``bin_index[4]``   out   Metal3  889.98
+``bin_ready``      in    Metal3  898.38
+``bin_index[9]``   out   Metal3  903.42
+``bin_i[14]``      out   Metal3  915.18
+``bin_i[0]``       out   Metal3  921.06
+``bin_index[10]``  out   Metal3  921.90
+``bin_i[2]``       out   Metal3  922.74
+``bin_index[7]``   out   Metal3  923.58
+``bin_q[0]``       out   Metal3  924.42
+``bin_q[2]``       out   Metal3  925.26
+``bin_q[14]``      out   Metal3  926.10
+``bin_i[7]``       out   Metal3  929.46
+``bin_q[7]``       out   Metal3  930.30
+``bin_q[9]``       out   Metal3  937.02
+``bin_i[4]``       out   Metal3  940.38
+``bin_i[9]``       out   Metal3  952.14
+``bin_i[15]``      out   Metal3  952.98
+``bin_q[13]``      out   Metal3  953.82
+``bin_q[6]``       out   Metal3  954.66
+``bin_i[6]``       out   Metal3  956.34
+``bin_q[15]``      out   Metal3  957.18
+``bin_i[13]``      out   Metal3  959.70
+``bin_i[8]``       out   Metal3  966.42
+``bin_i[1]``       out   Metal3  969.78
+``bin_i[3]``       out   Metal3  970.62
+``bin_q[3]``       out   Metal3  977.34
+``bin_q[8]``       out   Metal3  978.18
+``bin_q[1]``       out   Metal3  980.70
+``bin_i[10]``      out   Metal3  988.26
+``bin_q[4]``       out   Metal3  989.10
+``bin_q[5]``       out   Metal3  1,003.38
+``bin_q[10]``      out   Metal3  1,007.58
 ``bin_q[11]``      out   Metal3  1,008.42
-``bin_q[6]``       out   Metal3  1,009.26
-``bin_i[4]``       out   Metal3  1,017.66
-``bin_q[4]``       out   Metal3  1,018.50
-``bin_i[5]``       out   Metal3  1,024.38
-``bin_q[7]``       out   Metal3  1,027.74
+``bin_i[5]``       out   Metal3  1,010.94
+``bin_i[11]``      out   Metal3  1,011.78
+``bin_q[12]``      out   Metal3  1,018.50
+``bin_i[12]``      out   Metal3  1,022.70
 =================  ====  ======  ============  ===========  ==========
 
 North edge (77 pins)
@@ -159,15 +159,17 @@ Pins               Dir.  Layer   x first (um)  x last (um)  Pitch (um)
 ``scan_in[1]``     in    Metal2  800.16
 ``clk``            in    Metal2  801.12
 ``scan_en``        in    Metal2  802.08
-``scan_in[2]``     in    Metal2  817.44
-``scan_in[3]``     in    Metal2  944.16
-``scan_in[4]``     in    Metal2  1,069.92
+``scan_in[2]``     in    Metal2  807.84
+``scan_in[3]``     in    Metal2  936.48
+``scan_in[4]``     in    Metal2  1,073.76
 ``pclk``           in    Metal2  1,140.96
 ``test_mode``      in    Metal2  1,141.92
 ``scan_out[7:0]``  out   Metal2  1,142.88      1,149.60     0.96
-``scan_in[7:5]``   in    Metal2  1,150.56      1,152.48     0.96
-``scan_in[0]``     in    Metal2  1,153.44
-``rst_n``          in    Metal2  1,154.40
+``scan_in[7]``     in    Metal2  1,150.56
+``scan_in[6]``     in    Metal2  1,151.52
+``scan_in[0]``     in    Metal2  1,152.48
+``rst_n``          in    Metal2  1,153.44
+``scan_in[5]``     in    Metal2  1,154.40
 ``presetn``        in    Metal2  1,155.36
 =================  ====  ======  ============  ===========  ==========
 
@@ -209,7 +211,7 @@ feed points (crossings of the same net)        340                   344
 =============================================  ====================  ====================
 
 The feed points are written to ``signoff/hic_sources.toml`` by ``make ir-sources``, which takes the pitch and
-offsets from the ``CHIP_GRID`` setting of the Makefile. The sign-off of run ``signoff_final`` fed its IR-drop
+offsets from the ``CHIP_GRID`` setting of the Makefile. The sign-off of run ``signoff_1_1`` fed its IR-drop
 analysis from these 340 and 344 points. For another chip grid we change that setting, write the points again
 and rerun sign-off.
 
@@ -224,10 +226,10 @@ points, against the locked 2.5%. The configuration cannot hold a tighter bar on 
 limits already set, so the 0.5% share rests on the measured figure below.
 
 =============================================  ====================  ====================
-Static IR drop, run ``signoff_final``          ``VDD``               ``VSS``
+Static IR drop, run ``signoff_1_1``            ``VDD``               ``VSS``
 =============================================  ====================  ====================
-power of the sign-off workload                 17.6 mW               17.6 mW
-worst drop                                     0.026% (0.31 mV)      0.034% (0.41 mV)
+power of the sign-off workload                 17.5 mW               17.5 mW
+worst drop                                     0.023% (0.28 mV)      0.032% (0.39 mV)
 block's share                                  0.5% (6 mV)           0.5% (6 mV)
 =============================================  ====================  ====================
 
@@ -258,27 +260,30 @@ the early and late paths under the 5% derates. Shift mode gives the same figures
 without changing the tree.
 
 =================================================  =========  =========  =========  ==========
-Clock arrival, run ``signoff_final``               slow (ns)  typ (ns)   fast (ns)  Limit (ns)
+Clock arrival, run ``signoff_1_1``                 slow (ns)  typ (ns)   fast (ns)  Limit (ns)
 =================================================  =========  =========  =========  ==========
-``clk`` register mean, the chip SDCs' latency      1.801      1.144      0.771
-``clk`` earliest sink                              1.503      0.954      0.647
-``clk`` latest sink                                2.064      1.329      0.907      2.7
-``clk`` skew                                       0.562      0.375      0.259      0.6
-``clk`` SRAM clock pins, earliest                  1.503      0.954      0.647
-``clk`` SRAM clock pins, latest                    1.689      1.075      0.721
-``clk`` latest sink behind a ``sg13g2_buf_4``      2.141      1.376      0.935      2.7
-``pclk`` register mean, the chip SDCs' latency     1.312      0.858      0.601
-``pclk`` earliest sink                             1.252      0.819      0.575
-``pclk`` latest sink                               1.420      0.927      0.644
-``clk`` pin capacitance (pF)                       0.0195     0.0202     0.0212
-``pclk`` pin capacitance (pF)                      0.0199     0.0206     0.0215
+``clk`` register mean, ideal edge (chip SDCs)      1.792      1.137      0.764
+``pclk`` register mean, ideal edge (chip SDCs)     1.264      0.819      0.569
+``clk`` register mean behind a ``sg13g2_buf_4``    1.869      1.183      0.792
+``clk`` earliest sink                              1.607      1.015      0.686
+``clk`` latest sink                                2.157      1.374      0.936      2.7
+``clk`` skew                                       0.550      0.359      0.251      0.6
+``clk`` SRAM clock pins, earliest                  1.655      1.041      0.699
+``clk`` SRAM clock pins, latest                    1.886      1.194      0.797
+``pclk`` earliest sink                             1.278      0.824      0.570
+``pclk`` latest sink                               1.443      0.930      0.639
 =================================================  =========  =========  =========  ==========
 
-The row behind a ``sg13g2_buf_4`` is what ``make check-clock-tree`` measures, with the mode SDC's driving cell
-in front of the pin. That cell makes every arrival later by the same amount and leaves the skew alone. This
-layout meets the specification's insertion and skew limits at every corner and in both modes. The earliest
-sink is an SRAM clock pin, because an SRAM clock pin hangs on a mid buffer and is clocked about one leaf stage
-ahead of the registers. That sets the skew, which leaves 0.04 ns of the limit at the slow corner.
+The first two rows are what ``scripts/views_corner.tcl`` measures for the views, with an ideal edge at the
+pin. The rows behind a ``sg13g2_buf_4`` are what ``make check-clock-tree`` measures, with the mode SDC's driving
+cell in front of the pin, which makes every arrival later by the same amount (0.077 ns for ``clk`` at slow)
+and leaves the skew alone. This layout meets the specification's insertion and skew limits at every corner and
+in both modes. Every SRAM clock pin has a leaf buffer of its own and lies within the registers' spread. The
+earliest sink is a configuration register, whose gate serves a few flops near the root, and the latest a lane
+tap at the far end of the front, which leaves 0.05 ns of the skew limit at the slow corner. The clock pin
+capacitance was measured on release 1.0 (0.0195, 0.0202 and 0.0212 pF for ``clk`` and 0.0199, 0.0206 and
+0.0215 pF for ``pclk`` at slow, typical and fast), and the clock pins and their first buffers are the same in
+release 1.1.
 
 The Liberty views carry the earliest and latest sink of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` (the rising values above), and every setup, hold and clock-to-output arc of a port
@@ -404,7 +409,7 @@ synchronizers. Each ``scan_out`` comes from an AND of its chain's last flop and 
 function. In function both ``scan_en`` and ``test_mode`` must be low.
 
 ======  ========  ================================  ============================
-Chain   Clock     Holds                             Flops, run ``signoff_final``
+Chain   Clock     Holds                             Flops, run ``signoff_1_1``
 ======  ========  ================================  ============================
 0       ``pclk``  the APB slave                     73
 1       ``clk``   westmost of seven strips          843
@@ -468,13 +473,22 @@ timing, at each corner      every setup, hold and clock-to-output arc against a 
 the fast view, and passes only when the check refuses the copy and names both.
 
 ================================================  ==============================
-``make check-views``, run ``signoff_final``       Result
+``make check-views``, run ``signoff_1_1``         Result
 ================================================  ==============================
 abstract                                          pass, 173 pins
-LVS netlist                                       pass, 56,640 instances
+LVS netlist                                       pass, 58,097 instances
 timing, each corner                               pass, 442 arcs
-largest arc difference                            1.72 ps (typical corner)
+largest arc difference                            2.19 ps (slow corner)
 ================================================  ==============================
+
+Revision and metal-only changes
+-------------------------------
+
+Software and testers read the layout's revision from REVISION at 0x30 (the interface document), which reads
+0x00010100 in release 1.1. The block carries 74 clusters of spare cells and a tie pair for each REVISION bit,
+so a fix after masks can be made in metal only (the metal-only ECO document). Such an ECO keeps the base layers,
+the outline, the pins and the clock tree, so the chip's floorplan and abstract stay as they are. Its timing
+views, netlists, SPEF and GDS are rebuilt from the ECO's layout (``make eco-views``) and replace the release's.
 
 Not checked
 -----------
