@@ -157,22 +157,20 @@ is routed, extracted and signed off as well.
   the worst of the slow and fast corners in either mode. Two inverter delays and the detour to the spares
   then cost nothing that matters, and since the pair only adds delay, hold can only improve.
 
-On the first routed layout of release 1.1 the stage mapped the pair onto ``spare_69_inv_1_1`` and
+On the layout of release 1.1 (run ``signoff_1_1``) the stage mapped the pair onto ``spare_69_inv_1_1`` and
 ``spare_69_inv_1_0``, 53 um and 38 um from their pins, and rerouted five nets: the REVISION net, the pair's
-three nets and the tie net that the two spares left. The detailed route took 408 s on 4 threads, and the
-whole ``make eco`` 12 minutes.
+three nets and the tie net that the two spares left. The detailed route took 388 s on 4 threads, and the
+whole ``make eco`` about 12 minutes (run ``eco_revision_metal1``, ``runs/eco_revision_metal1.rst``).
 
 ==============================  ==================  ==================
 Slack (ns), worst of corners    Before              After
 ==============================  ==================  ==================
 ``_009102_`` setup / hold       6.759 / 0.301       6.480 / 0.366
-block, slow corner setup        0.038               0.038
+block, slow corner setup        0.231               0.230
 block, fast corner hold         0.019               0.019
 ==============================  ==================  ==================
 
-The figures before the change are on sign-off's parasitics, and those after it on the stage's own extraction.
-Sign-off's run on the ECO's layout read the same worst slack (0.038 ns of setup at slow, 0.019 ns of hold at
-fast) and passed ``frozen`` with no cell moved or resized and the base layers, placement, ports, pins,
-outline and clock tree unchanged. It counts one cell added and one removed, because it counts only cells
-with a connection: the REVISION tie gave its net to the twin beside it, and both stay in place. It also
-counts 12 rerouted nets against the stage's five, since the detailed router redrew a few neighbouring wires.
+Sign-off on the ECO's layout (``make eco-signoff``) ended SIGNOFF PASS with 31 checks. The frozen check found
+0 changes in the base layers, placement, ports, pins, pin order, outline and clock tree, and counted 12 changed
+nets, since the router redrew a few neighbouring wires. The equivalence and RTL checks compared the netlist with
+the patched RTL, and the gate-level bench passed every run with REVISION at 0x010101.

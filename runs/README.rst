@@ -5,28 +5,35 @@ Each run that decided something has a record in this folder. Figures are at the 
 from the functional constraints, and a dash marks a stage that the run did not reach. Area is the standard-cell
 area after the last stage reached.
 
-===================  ==========================  ==========  =========  ==========  ========  =====  ==========
-Run                  Stage reached               WNS (ns)    TNS (ns)   Hold (ns)   Overflow  DRC    Area (um2)
-===================  ==========================  ==========  =========  ==========  ========  =====  ==========
-``lane_synthesis``   synthesis of one lane       +1.490      0          \-          \-        \-     \-
-``unit_count``       synthesis, LANES 1 to 3     \-          \-         \-          \-        \-     644,760
-``place_array``      detailed placement          -1.268      -16.252    -0.682      \-        \-     864,269
-``place_booth``      detailed placement          +0.282      0          -0.683      \-        \-     803,064
-``route_first``      GDS                         +0.320      0          +0.050      0         0      912,275
-``signoff_first``    sign-off                    +0.017      0          -0.333      0         0      912,275
-``eco_first``        sign-off without DRC        -0.184      -12.63     met         0         \-     \-
-``route_freeze``     sign-off, stopped           -0.016      -0.016     -0.033      0         \-     \-
-``signoff_freeze``   sign-off                    -0.003      -0.003     +0.003      0         0      901,641
-``signoff_eco``      sign-off                    +0.012      0          -0.015      0         0      902,138
-``clock_structure``  clock tree, nine versions   +0.400      0          +0.050      \-        \-     \-
-``signoff_clock``    sign-off                    +0.119      0          +0.044      0         0      864,028
-``signoff_final``    sign-off, SIGNOFF PASS      +0.026      0          +0.074      0         0      873,269
-``signoff_release``  release bars, SIGNOFF PASS  +0.026      0          +0.074      0         0      873,269
-===================  ==========================  ==========  =========  ==========  ========  =====  ==========
+=======================  ==========================  ========  ========  =========  ========  ===  ==========
+Run                      Stage reached               WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)
+=======================  ==========================  ========  ========  =========  ========  ===  ==========
+``lane_synthesis``       synthesis of one lane       +1.490    0         \-         \-        \-   \-
+``unit_count``           synthesis, LANES 1 to 3     \-        \-        \-         \-        \-   644,760
+``place_array``          detailed placement          -1.268    -16.252   -0.682     \-        \-   864,269
+``place_booth``          detailed placement          +0.282    0         -0.683     \-        \-   803,064
+``route_first``          GDS                         +0.320    0         +0.050     0         0    912,275
+``signoff_first``        sign-off                    +0.017    0         -0.333     0         0    912,275
+``eco_first``            sign-off without DRC        -0.184    -12.63    met        0         \-   \-
+``route_freeze``         sign-off, stopped           -0.016    -0.016    -0.033     0         \-   \-
+``signoff_freeze``       sign-off                    -0.003    -0.003    +0.003     0         0    901,641
+``signoff_eco``          sign-off                    +0.012    0         -0.015     0         0    902,138
+``clock_structure``      clock tree, nine versions   +0.400    0         +0.050     \-        \-   \-
+``signoff_clock``        sign-off                    +0.119    0         +0.044     0         0    864,028
+``signoff_final``        sign-off, SIGNOFF PASS      +0.026    0         +0.074     0         0    873,269
+``signoff_release``      release bars, SIGNOFF PASS  +0.026    0         +0.074     0         0    873,269
+``tree_sram_leaf``       clock tree, three versions  +0.330    0         +0.050     \-        \-   \-
+``spares_first``         sign-off, failed            +0.038    0         +0.019     0         0    891,364
+``eco_rounds``           routed repair               +0.231    0         +0.019     0         \-   \-
+``signoff_1_1``          sign-off, SIGNOFF PASS      +0.231    0         +0.019     0         0    891,369
+``signoff_1_1_release``  release bars, SIGNOFF PASS  +0.231    0         +0.019     0         0    891,369
+``eco_revision_metal1``  ECO sign-off, SIGNOFF PASS  +0.230    0         +0.019     0         0    891,369
+=======================  ==========================  ========  ========  =========  ========  ===  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there.
 The ``route_first`` figures are the flow's own: setup on the extracted layout, hold after the repair that
 follows the clock tree (placement parasitics), and DRC as the router's violation count. The ``signoff_first``
 and later sign-off figures are sign-off's, with maximum RC and derates, and its DRC count is the kit deck's.
-The ``clock_structure`` figures are the flow's own after the repair that follows the tree, for the version that
-the flow keeps.
+The ``clock_structure`` and ``tree_sram_leaf`` figures are the flow's own after the repair that follows the
+tree, for the version that the flow keeps, and the ``eco_rounds`` figures are the routed repair's own
+extraction. The ECO's area is that of its start, since a metal-only change moves no cell.
