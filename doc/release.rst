@@ -6,29 +6,30 @@ Release 1.1
 
 Release 1.1 is the layout of run ``signoff_1_1``: ``make signoff`` from a clean clone of commit ``a1cc191`` with
 an empty ``build/``. Sign-off ended SIGNOFF PASS with every check passed, and every own check passed along with
-the bad input that it must refuse, the new spare-cell check among them. The release bars were then run on the
-same layout (run ``signoff_1_1_release``, from commit ``a63ff7b``) and ended SIGNOFF PASS with 30 checks passed. The release run leaves out the kit's extra DRC rules
-at this size, which passed in ``signoff_1_1``. That commit differs
-from ``a1cc191`` in documents, the run records, the ECO stage and its targets, and the idle-power script, which
-was run on the same layout again (``doc/power.rst``).
+the bad input that it must refuse, the new spare-cell check among them. The release bars were then run on the same
+layout (run ``signoff_1_1_release``, from commit ``a63ff7b``) and ended SIGNOFF PASS with 30 checks passed. The
+release run leaves out the kit's extra DRC rules at this size, which passed in ``signoff_1_1``. That commit
+differs from ``a1cc191`` in documents, the run records, the ECO stage and its targets, and the idle-power script,
+which was run on the same layout again (``doc/power.rst``).
 
 Release 1.1 keeps every target of release 1.0 and adds what a block needs before masks to take a functional
 change in metal only:
 
-=====================================  ===============================================================
-Addition                               Where
-=====================================  ===============================================================
-REVISION register at 0x30 (major 1,    ``rtl/hic_regs.sv``, ``rtl/hic_revision.sv``, the specification's
-minor 1, metal 0), one kit tie cell    and the interface's register tables, the model's register map
-for each bit with its opposite beside  and the testbench
-it
-74 spare-cell clusters and the         ``flow/spares.tcl``, ``flow/spare_plan.csv``, Spare cells in
-REVISION tie pairs                     ``doc/floorplan.rst``, ``make check-spares``
-Metal-only ECO stage and its proof     ``flow/metal_eco.tcl``, ``mk/eco.mk``, ``eco/revision_metal1/``,
-ECO                                    ``doc/eco.rst``, ``runs/eco_revision_metal1.rst``
-Idle power at the slow corner, and     ``scripts/idle_power.py``, ``doc/power.rst``
-after traffic
-=====================================  ===============================================================
+==========================  =========================================================================
+Addition                    Where
+==========================  =========================================================================
+REVISION register at 0x30   ``rtl/hic_regs.sv`` and ``rtl/hic_revision.sv`` (major 1, minor 1, metal 0,
+                            one kit tie cell for each bit with its opposite beside it), the
+                            specification's and the interface's register tables, the model's register
+                            map and the testbench
+spare cells                 74 clusters and the REVISION tie pairs: ``flow/spares.tcl``,
+                            ``flow/spare_plan.csv``, Spare cells in ``doc/floorplan.rst``,
+                            ``make check-spares``
+metal-only ECO stage        ``flow/metal_eco.tcl``, ``mk/eco.mk``, ``doc/eco.rst``, and the proof ECO in
+                            ``eco/revision_metal1/`` with ``runs/eco_revision_metal1.rst``
+idle power                  judged at the slow corner and measured after traffic as well:
+                            ``scripts/idle_power.py``, ``doc/power.rst``
+==========================  =========================================================================
 
 The flow changed in three places, each with its run in ``runs/spares_first.rst``. Each SRAM clock pin has a leaf
 buffer of its own, so the SRAMs no longer set the skew. The tree builder places no dummy loads. The routed
@@ -36,9 +37,18 @@ repair mends setup as well as hold on the extracted layout after its full rerout
 +0.04 to +0.23 ns.
 
 The proof ECO ``revision_metal1`` ran through ``make eco`` on this layout and was signed off with its own
-configuration (run ``eco_revision_metal1``): SIGNOFF PASS with 31 checks, 0 changes in the base layers, placement, pins,
-outline and clock tree, 12 nets changed, and the gate-level bench passing with REVISION at 0x010101. It is not a release. Release 1.1 is the layout
-before it, so that the masks of 1.1 carry REVISION 0x010100.
+configuration (run ``eco_revision_metal1``): SIGNOFF PASS with 31 checks, 0 changes in the base layers, placement,
+pins, outline and clock tree, 12 nets changed, and the gate-level bench passing with REVISION at 0x010101. It is
+not a release. Release 1.1 is the layout before it, so that the masks of 1.1 carry REVISION 0x010100.
+
+Rebuilding
+~~~~~~~~~~
+
+``git checkout dbce5a9 && make signoff`` rebuilds release 1.0 and ``git checkout a1cc191 && make signoff``
+release 1.1, each into an empty ``build/``. From commit 97c5233 on, ``make signoff`` also builds the proof ECO
+on the layout it has just signed off and signs it off (``make eco-synth eco eco-signoff
+ECO=eco/revision_metal1``), and those targets can be run alone on any ``build/`` that holds a signed-off
+layout.
 
 Release 1.0
 -----------
