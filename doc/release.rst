@@ -9,8 +9,8 @@ an empty ``build/``. Sign-off ended SIGNOFF PASS with every check passed, and ev
 the bad input that it must refuse, the new spare-cell check among them. The release bars were then run on the same
 layout (run ``signoff_1_1_release``, from commit ``a63ff7b``) and ended SIGNOFF PASS with 30 checks passed. The
 release run leaves out the kit's extra DRC rules at this size, which passed in ``signoff_1_1``. That commit
-differs from ``a1cc191`` in documents, the run records, the ECO stage and its targets, and the idle-power script,
-which was run on the same layout again (``doc/power.rst``).
+differs from ``a1cc191`` in documents, the run records, the ECO stage and its targets, CI's placed-design check
+and the idle-power script, which was run on the same layout again (``doc/power.rst``).
 
 Release 1.1 keeps every target of release 1.0 and adds what a block needs before masks to take a functional
 change in metal only:

@@ -43,11 +43,11 @@ after resets read them again. REVISION must read MAJOR 1, MINOR 1 and bits 31:24
 field comes from ``+revision_metal=N`` (0 by default), so a metal-only revision of the layout is simulated with
 the same testbench. With ``+revision_metal=1`` on release 1.1 every run fails at its first REVISION read.
 
-Figures from ``signoff run signoff/hic.toml --only design,bench,mutants,coverage`` at commit ``26aa20d``, the
-frozen RTL with the input queue and the sequencer records loading only when they change: all twelve runs pass,
-``symbol_cycles`` 69,120 and ``latency_cycles`` 23,827. Mutants: 27 of 30 caught over all modules and 19 of 20
-in control logic. Coverage: 96.9% of lines and 95.2% of branches. CI runs the same command, with the lock, on
-every landing.
+Figures from sign-off's run ``signoff_1_1`` of release 1.1 (commit a1cc191, the RTL with REVISION): all
+twelve runs pass on RTL and on both netlists, ``symbol_cycles`` 69,120 and ``latency_cycles`` 23,827.
+Mutants: 27 of 30 caught over all modules and 19 of 20 in control logic, with the same four survivors as in
+release 1.0. Coverage: 97.3% of lines and 95.6% of branches (96.9% and 95.2% in release 1.0). CI runs the same
+groups, with the lock, on every landing.
 
 Surviving mutants
 -----------------
