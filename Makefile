@@ -286,3 +286,4 @@ include mk/views.mk
 include mk/spares.mk
 include mk/eco.mk
 include mk/images.mk
+include mk/area.mk

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Cells by unit from the hierarchical synthesis of each LANES value, without ABC's buffers."""
+"""Cells by unit from hierarchical syntheses, without ABC's buffers.
+
+Each argument is a synth_stat.json, either under a folder named lanesN (one column for each LANES value) or as
+NAME=PATH (one column named NAME, in the order given).
+"""
 import json
 import re
 import sys
@@ -47,16 +51,26 @@ def count(path):
 def main():
     if len(sys.argv) < 2:
         sys.exit("usage: unit_count.py synth_stat.json ...")
-    results = {lanes_of(path): count(path) for path in sys.argv[1:]}
+    named = all("=" in argument for argument in sys.argv[1:])
+    if named:
+        pairs = [argument.split("=", 1) for argument in sys.argv[1:]]
+        results = {name: count(path) for name, path in pairs}
+        columns = [name for name, _ in pairs]
+        headings = columns
+    else:
+        results = {lanes_of(path): count(path) for path in sys.argv[1:]}
+        columns = sorted(results)
+        headings = [f"LANES={lanes}" for lanes in columns]
+    width = max([12] + [len(heading) + 2 for heading in headings])
     names = sorted({name for units in results.values() for name in units})
-    columns = sorted(results)
-    print("unit".ljust(24) + "".join(f"LANES={lanes:<4}".rjust(12) for lanes in columns))
+    print("unit".ljust(24) + "".join(heading.rjust(width) for heading in headings))
     for name in names:
-        print(name.ljust(24) + "".join(f"{results[lanes].get(name, 0):12,d}" for lanes in columns))
-    totals = {lanes: sum(results[lanes].values()) for lanes in columns}
-    print("total".ljust(24) + "".join(f"{totals[lanes]:12,d}" for lanes in columns))
-    nearest = min(columns, key=lambda lanes: abs(totals[lanes] - PLANNED))
-    print(f"nearest to {PLANNED:,d} cells: LANES = {nearest} ({totals[nearest]:,d})")
+        print(name.ljust(24) + "".join(f"{results[column].get(name, 0):{width},d}" for column in columns))
+    totals = {column: sum(results[column].values()) for column in columns}
+    print("total".ljust(24) + "".join(f"{totals[column]:{width},d}" for column in columns))
+    if not named:
+        nearest = min(columns, key=lambda lanes: abs(totals[lanes] - PLANNED))
+        print(f"nearest to {PLANNED:,d} cells: LANES = {nearest} ({totals[nearest]:,d})")
 
 
 if __name__ == "__main__":

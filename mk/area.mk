@@ -1,0 +1,32 @@
+# area trials
+# Each patch in runs/area_trials/ holds one candidate change. It is applied to a copy of the committed sources,
+# which is synthesized with its module hierarchy kept at LANES = 1, as make count does, and can be run through
+# the bench there. The trial named base applies nothing.
+AREA_TRIAL_DIR = runs/area_trials
+AREA_TRIALS ?= base $(basename $(notdir $(wildcard $(AREA_TRIAL_DIR)/*.patch)))
+AREA_WORK = $(CURDIR)/build/area
+AREA_STAT = results/ihp-sg13g2/hic/base/synth_stat.json
+
+# The per-trial targets are pattern rules, which make never applies to a .PHONY target.
+.PHONY: area-trials
+area-trials: $(addprefix area-synth-,$(AREA_TRIALS))
+	python3 scripts/unit_count.py $(foreach trial,$(AREA_TRIALS),$(trial)=$(AREA_WORK)/$(trial)/synth/$(subst results,reports,$(AREA_STAT)))
+
+# committed sources with the trial's patch
+area-source-%:
+	rm -rf $(AREA_WORK)/$*/source
+	mkdir -p $(AREA_WORK)/$*/source
+	git archive --format=tar HEAD | tar -x -C $(AREA_WORK)/$*/source
+	if [ "$*" != base ]; then patch -p1 -d $(AREA_WORK)/$*/source < $(AREA_TRIAL_DIR)/$*.patch; fi
+
+area-synth-%: area-source-%
+	rm -rf $(AREA_WORK)/$*/synth
+	mkdir -p $(AREA_WORK)/$*/synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(AREA_WORK)/$*/source/flow/config.mk \
+	  WORK_HOME=$(AREA_WORK)/$*/synth LANES=1 SYNTH_HIERARCHICAL=1 \
+	  $(AREA_WORK)/$*/synth/results/ihp-sg13g2/hic/base/1_2_yosys.v
+
+# The bench checks every bin and register against the model's vectors, so a trial that passes it is bit-exact
+# on those runs.
+area-bench-%: area-source-%
+	cd $(AREA_WORK)/$*/source && signoff run signoff/hic.toml --only design,bench --out $(AREA_WORK)/$*/bench
