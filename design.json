@@ -70,18 +70,18 @@
     "seconds": 19,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=rate",
-      "+test=backpressure +seed=1",
-      "+test=strobes",
-      "+test=config",
-      "+test=apb +seed=1",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_resets +seed=1",
-      "+test=both_resets +seed=2",
-      "+test=reset_in_transfer"
+      "+test=workload +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=idle +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=rate +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=backpressure +seed=1 +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=strobes +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=config +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=apb +seed=1 +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=core_reset +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=apb_reset +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=both_resets +seed=1 +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=both_resets +seed=2 +revision_major=1 +revision_minor=1 +revision_metal=0",
+      "+test=reset_in_transfer +revision_major=1 +revision_minor=1 +revision_metal=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -148,8 +148,8 @@ is routed, extracted and signed off as well.
 
 * REVISION bit 0 is driven by ``u_regs.g_revision\[0\].g_tie.u_tie``, an ``sg13g2_tielo``. The ``tie`` line
   moves its net ``u_regs.revision\[0\]`` onto ``spare_revision_0``, the ``sg13g2_tiehi`` that abuts it. The
-  change patch sets ``METAL`` to 1 in ``rtl/hic_revision.sv`` and adds ``+revision_metal=1`` to every bench
-  run, so the testbench expects REVISION to read 0x010101.
+  change patch sets ``METAL`` to 1 in ``rtl/hic_revision.sv`` and changes ``+revision_metal`` from 0 to 1
+  in every bench run, so the testbench expects REVISION to read 0x010101.
 * The inverter pair sits on ``_009102_``, which joins an ``sg13g2_nand2_1`` to pin B1 of an
   ``sg13g2_o21ai_1`` 3 um away, about 60 um from cluster 69 beside the register file. Of the two-pin nets
   within 70 um of that cluster with over 6 ns of setup slack and 0.3 ns of hold slack at both corners in

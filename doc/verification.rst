@@ -39,15 +39,106 @@ Run                                What it shows
 =================================  ============================================================================
 
 Every run reads ID and REVISION after its first reset, and the runs that check the registers after idle or
-after resets read them again. REVISION must read MAJOR 1, MINOR 1 and bits 31:24 zero. The expected METAL
-field comes from ``+revision_metal=N`` (0 by default), so a metal-only revision of the layout is simulated with
-the same testbench. With ``+revision_metal=1`` on release 1.1 every run fails at its first REVISION read.
+after resets read them again. REVISION is compared field by field, so a failure names MAJOR, MINOR or METAL,
+and bits 31:24 must read zero.
 
 Figures from sign-off's run ``signoff_1_1`` of release 1.1 (commit a1cc191, the RTL with REVISION): all
 twelve runs pass on RTL and on both netlists, ``symbol_cycles`` 69,120 and ``latency_cycles`` 23,827.
 Mutants: 27 of 30 caught over all modules and 19 of 20 in control logic, with the same four survivors as in
 release 1.0. Coverage: 97.3% of lines and 95.6% of branches (96.9% and 95.2% in release 1.0). CI runs the same
 groups, with the lock, on every landing.
+
+Inputs that follow the design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench is kept unchanged while the RTL or the layout changes under it, as in an area recovery on new
+base layers, so it holds no figure of one revision or one layout. Whatever such a change can move reaches the
+testbench from outside:
+
+==============================  ===============================================================================
+Input                           Source
+==============================  ===============================================================================
+``+revision_major=N``           every bench entry of ``design.json``, from which ``scripts/idle_power.py``
+                                copies all three for the power runs
+``+revision_minor=N``           the same
+``+revision_metal=N``           the same
+LANES                           ``case.txt`` of each case in ``tests/cases/``, checked against ID
+``+length0`` to ``+length7``    the flow's scan report of the layout under test, passed by
+                                ``scripts/scan_shift.sh``
+``+window_start_ns`` etc.       ``scripts/idle_power.py``, from the idle run's ``FIGURE`` lines and the
+                                workload case
+==============================  ===============================================================================
+
+The three REVISION plusargs are required. The testbench gives a missing one no value, and the run's first
+REVISION check fails with a line that names the field and its plusarg. A value outside 0 to 255 fails the run
+at its start. Release 1.1 runs with 1, 1 and 0, and the patch of the metal ECO ``revision_metal1`` changes
+``+revision_metal`` to 1 in every entry. Release 1.1's testbench held MAJOR and MINOR as constants and let
+METAL fall back to 0, so a release on new base layers could not have passed it unchanged.
+
+We read every file in ``tb/`` for other figures that a new RTL revision or layout would change: counts,
+chain lengths, windows, internal net or instance names, cycle counts tied to the latency and file names of
+the flow's outputs. Nothing else was found. No file reaches inside ``dut``, and the power testbench names
+only its own instance ``bench``. The constants that stay belong to the specification or to the testbench:
+
+==============================  ===============================================================================
+Constant                        Why it stays
+==============================  ===============================================================================
+register map                    Addresses, field masks, reset values, the ID tag and REVISION's field layout
+                                are the specification's register table.
+symbol and rate figures         382 bins, 2,160 samples a symbol, 69,120 and 30,000 cycles, 80 ns resets and
+                                134.375 cycles a sample at the real rate are the specification's.
+``DRAIN_CYCLES`` (30,000)       The drain of ``idle_after_traffic`` covers the tap job, which the
+                                specification's latency table gives as 1,024 + 11,440 + at most 15,280 =
+                                27,744 cycles.
+APB transfer bound              16 ``pclk`` cycles for an undisturbed transfer, from the interface document.
+``CHAINS`` and four-state bits  Eight scan chains and 44 control outputs are port widths (``scan_in[7:0]``,
+                                ``scan_out[7:0]``, ``apb_rdata[31:0]``).
+``MAX_CYCLES`` (8,192)          The scan shift run's own array size. Chains of up to 2,714 flops fit, against
+                                843 in release 1.1, and a longer chain fails the run with a line that says so.
+``tb/models``                   Models of kit cells that the specification names (``sg13g2_slgcp_1`` and the
+                                tie cells).
+idle window, stop, watchdogs    10,000 idle cycles, the stop 1,000 samples into the third symbol, the
+                                watchdogs and the random ranges are choices of the testbench.
+==============================  ===============================================================================
+
+Both failing cases were run on the binary that sign-off built in run ``bench_frozen/bench`` (the command in its
+``build.log.cmd``), from the project's root, with the workload test. Each exits with status 1:
+
+.. code-block:: text
+
+   obj/bench +verilator+seed+1 +test=workload +revision_major=2 +revision_minor=1 +revision_metal=0 +period_ns=10
+   BENCH FAIL workload: REVISION after reset: REVISION MAJOR reads 1, expected 2
+
+   obj/bench +verilator+seed+1 +test=workload +revision_major=1 +revision_metal=0 +period_ns=10
+   BENCH FAIL workload: REVISION after reset: expected REVISION MINOR (+revision_minor) not given
+
+The runs after the change, each in its own folder:
+
+=======================  ========================================================  ==============================
+Run                      Command                                                   Result
+=======================  ========================================================  ==============================
+``bench_frozen/bench``        ``signoff run signoff/hic.toml --only design,bench``      design 14 of 14, bench 16 of
+                                                                                   16, ``symbol_cycles`` 69,120,
+                                                                                   ``latency_cycles`` 23,827
+``bench_frozen/mutants``      ``signoff run signoff/hic.toml``                          mutants 27 of 30 and 19 of 20
+                         ``--only mutants,coverage -j 4``                          with the same four survivors,
+                                                                                   coverage 97.3% of lines and
+                                                                                   95.6% of branches
+``bench_frozen/eco_bench``    ``make eco-source``, then ``signoff run``                 design 14 of 14, bench 16 of
+                         ``eco/revision_metal1/hic_eco.toml --only design,bench``  16, REVISION read as 0x010101
+``bench_frozen/gatesim``      ``--only gatesim -j 4`` with release 1.1's                24 of 24
+                         ``1_2_yosys.v`` and ``6_final.odb``
+``bench_frozen/sim``          ``make scan-shift`` and ``make four-state`` with          both pass, chains of 73, 843
+                         ``FLOW_RESULTS``, ``FLOW_REPORTS`` and ``SIM_WORK``       (six) and 839 flops
+                         pointed at release 1.1
+``bench_frozen/power``        ``make idle-power`` on release 1.1 with                   idle 1.714 mW, after traffic
+                         ``POWER_THREADS=2``                                       1.716 mW, sustained 14.641 mW,
+                                                                                   11.71% and 11.72% at slow
+=======================  ========================================================  ==============================
+
+Release 1.1's layout was at hand for the gate-level runs and our own, and every figure above equals that of
+run ``signoff_1_1``. The power runs cannot pass without the REVISION plusargs, so their pass also shows that
+the script took them from ``design.json``.
 
 Surviving mutants
 -----------------
@@ -83,7 +174,8 @@ Script                                    Unit and checks
                                           two-port assertions (R4)
 ``tests/unit/run_prefilter.sh``           ``hic_prefilter``: impulse, saturation, clears, gaps
 ``tests/unit/run_handshake.sh``           ``hic_apb`` and ``hic_regs``: both resets in every cycle of a
-                                          transfer, random clock phase, one four-state Icarus run
+                                          transfer, random clock phase, one four-state Icarus run, with
+                                          REVISION's three plusargs taken from ``design.json``
 ========================================  ============================================================
 
 Each was seen to fail on an injected fault. The model checks (``model/test_model.py``) cover the remodulator's

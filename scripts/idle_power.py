@@ -2,6 +2,7 @@
 # Idle against sustained standard-cell power of the final netlist, from the testbench's own runs
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -126,11 +127,23 @@ def build(args, slots):
     return binary
 
 
-def simulate(binary, name, plusargs, folder, slots):
+# The testbench takes the REVISION that the layout must read from plusargs, which the design json gives
+# every sign-off run.
+def revision_plusargs(design):
+    entries = json.loads(readable(design, "design json").read_text())["bench"]["plusargs"]
+    found = {" ".join(word for word in entry.split() if word.startswith("+revision_")) for entry in entries}
+    words = found.pop().split() if len(found) == 1 else []
+    if sorted(word.split("=")[0] for word in words) != ["+revision_major", "+revision_metal", "+revision_minor"]:
+        raise MeasurementError(f"{design} does not give every bench run the same +revision_major, "
+                               f"+revision_minor and +revision_metal")
+    return words
+
+
+def simulate(bench, name, plusargs, folder, slots):
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("segment*.saif"):
         stale.unlink()
-    status, seconds = run([str(binary), f"+test={name}", *plusargs], folder / "run.log", slots, 3600)
+    status, seconds = run([*bench, f"+test={name}", *plusargs], folder / "run.log", slots, 3600)
     text = (folder / "run.log").read_text()
     if status != 0 or "BENCH PASS" not in text:
         raise MeasurementError(f"gate-level run +test={name} did not pass, see {folder / 'run.log'}")
@@ -211,15 +224,15 @@ def write_window(segments, first, last, target):
     return start, length
 
 
-def idle_activity(name, binary, out, slots):
+def idle_activity(name, bench, out, slots):
     # The first run finds the window and the second traces it, so both must print the same one.
     test = IDLE_TESTS[name]
     folder = out / name
-    text, first_seconds = simulate(binary, test, [], folder / "figures", slots)
+    text, first_seconds = simulate(bench, test, [], folder / "figures", slots)
     start = figure(text, "idle_start_ns")
     end = figure(text, "idle_end_ns")
-    text, seconds = simulate(binary, test, [f"+window_start_ns={start}", f"+window_end_ns={end}",
-                                            f"+saif_prefix={folder}/segment"], folder, slots)
+    text, seconds = simulate(bench, test, [f"+window_start_ns={start}", f"+window_end_ns={end}",
+                                           f"+saif_prefix={folder}/segment"], folder, slots)
     if figure(text, "idle_start_ns") != start or figure(text, "idle_end_ns") != end:
         raise MeasurementError(f"the traced {test} run printed another idle window than the first")
     segments = [read_segment(folder / f"segment{number}.saif") for number in range(2)]
@@ -240,11 +253,11 @@ def workload_window():
     return strobes[1], len(strobes) - 1
 
 
-def workload_activity(binary, out, slots):
+def workload_activity(bench, out, slots):
     folder = out / "workload"
     start, parts = workload_window()
-    text, seconds = simulate(binary, "workload", [f"+window_start_sample={start}", f"+window_cycles={SYMBOL_CYCLES}",
-                                                  f"+window_parts={parts}", f"+saif_prefix={folder}/segment"],
+    text, seconds = simulate(bench, "workload", [f"+window_start_sample={start}", f"+window_cycles={SYMBOL_CYCLES}",
+                                                 f"+window_parts={parts}", f"+saif_prefix={folder}/segment"],
                              folder, slots)
     if figure(text, "symbol_cycles") != SYMBOL_CYCLES:
         raise MeasurementError("the workload run did not take its symbols at the full rate, so the window "
@@ -585,6 +598,8 @@ def main():
     for corner, (name, _) in CORNERS.items():
         parser.add_argument(f"--{corner}-spef", type=Path, default=RESULTS / f"{name}.spef")
     parser.add_argument("--sdc", type=Path, default=RESULTS / "6_final.sdc")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design json whose bench runs give the expected REVISION")
     parser.add_argument("--out", type=Path, default=ROOT / "build/power")
     parser.add_argument("--model", type=Path, help="simulation build folder, OUT/model unless given")
     parser.add_argument("--limit", type=float, default=15.0, help="idle over sustained at the slow corner, percent")
@@ -607,9 +622,9 @@ def main():
                            *((args.spef[corner], f"{corner} parasitics") for corner in CORNERS)):
             readable(path, what)
         given = {"idle": args.idle_saif, "after_traffic": args.after_traffic_saif, "workload": args.workload_saif}
-        binary = None
+        bench = None
         if not all(given.values()):
-            binary = build(args, threading.BoundedSemaphore(1))
+            bench = [str(build(args, threading.BoundedSemaphore(1))), *revision_plusargs(args.design)]
 
         # Each run goes from its simulation straight on to its power reads, so the idle reads overlap
         # the workload simulation.
@@ -617,9 +632,9 @@ def main():
             if given[name]:
                 files, seconds, window = {name: given[name]}, 0.0, f"given as {given[name]}"
             elif name in IDLE_TESTS:
-                files, seconds, window = idle_activity(name, binary, out, slots)
+                files, seconds, window = idle_activity(name, bench, out, slots)
             else:
-                files, seconds, window = workload_activity(binary, out, slots)
+                files, seconds, window = workload_activity(bench, out, slots)
             with ThreadPoolExecutor(max_workers=len(files) * len(CORNERS)) as pool:
                 jobs = {(corner, part): pool.submit(power, args, corner, part, saif, out, slots)
                         for corner in CORNERS for part, saif in files.items()}

@@ -24,8 +24,6 @@ module hic_tb;
   localparam logic [7:0] ADDR_ID = 8'h2c;
   localparam logic [7:0] ADDR_REVISION = 8'h30;
   localparam logic [23:0] ID_TAG = 24'h484943;
-  localparam logic [7:0] REVISION_MAJOR = 8'd1;
-  localparam logic [7:0] REVISION_MINOR = 8'd1;
 
   localparam int PACE_FULL = 0;
   localparam int PACE_RATE = 1;
@@ -102,7 +100,12 @@ module hic_tb;
   bit input_noise = 1'b1;
   bit finished = 1'b0;
   real watchdog_ns = 1.0e6;
-  int revision_metal = 0;
+
+  // REVISION of the layout under test, from +revision_major, +revision_minor and +revision_metal
+  int revision_major = -1;
+  int revision_minor = -1;
+  int revision_metal = -1;
+  string revision_missing = "";
 
   // failure and pass
   function automatic void fail(string message);
@@ -522,8 +525,17 @@ module hic_tb;
     return 1'b1;
   endfunction
 
+  // A missing field is not given a value. The first REVISION check fails on it instead.
+  task automatic read_revision_field(input string field, input string plusarg, output int value);
+    value = -1;
+    if (!$value$plusargs({plusarg, "=%d"}, value))
+      revision_missing = {revision_missing, revision_missing == "" ? "" : " and ", field, " (+", plusarg, ")"};
+    else if (value < 0 || value > 255)
+      fail($sformatf("%0s %0d is not an 8-bit value", plusarg, value));
+  endtask
+
   function automatic logic [31:0] revision_expected();
-    return {8'h00, REVISION_MAJOR, REVISION_MINOR, 8'(revision_metal)};
+    return {8'h00, 8'(revision_major), 8'(revision_minor), 8'(revision_metal)};
   endfunction
 
   function automatic logic [31:0] register_value(logic [7:0] address);
@@ -543,6 +555,7 @@ module hic_tb;
     bit error;
     bit completed;
     logic [31:0] wanted;
+    if (revision_missing != "") fail($sformatf("%0s: expected REVISION %0s not given", what, revision_missing));
     wanted = revision_expected();
     apb_transfer(1'b0, ADDR_REVISION, '0, data, error, completed);
     if (!completed || error) fail($sformatf("%0s: read of REVISION ended with an error", what));
@@ -1530,7 +1543,9 @@ module hic_tb;
     void'($value$plusargs("test=%0s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 10.0;
-    if (!$value$plusargs("revision_metal=%d", revision_metal)) revision_metal = 0;
+    read_revision_field("MAJOR", "revision_major", revision_major);
+    read_revision_field("MINOR", "revision_minor", revision_minor);
+    read_revision_field("METAL", "revision_metal", revision_metal);
     seed_random(seed ^ text_hash(test_name));
     input_noise = test_name != "idle";
     pclk_offset_ps = 2 * longint'(random_range(0, 0, 9999)) + 1;
@@ -1538,7 +1553,6 @@ module hic_tb;
     $display("test %0s seed %0d: clk %0.3f ns, pclk %0.3f ns from %0.3f ns", test_name, seed, clk_period,
              2.0 * pclk_half_ps / 1000.0, pclk_offset_ps / 1000.0);
     clocks_running = 1'b1;
-    if (revision_metal < 0 || revision_metal > 255) fail($sformatf("revision_metal %0d is not an 8-bit value", revision_metal));
 
     load_reset_values();
     pending_reset();

@@ -43,7 +43,9 @@ module hic_handshake_tb;
 
   int failures = 0;
   int seed = 1;
-  int revision_metal = 0;
+  int revision_major = -1;
+  int revision_minor = -1;
+  int revision_metal = -1;
   logic [31:0] revision_value;
   int generator;
   realtime clk_phase;
@@ -53,8 +55,11 @@ module hic_handshake_tb;
   // clocks with a random phase, pclk drifting slowly against clk
   initial begin
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("revision_metal=%d", revision_metal));
-    revision_value = {8'h00, 8'd1, 8'd1, 8'(revision_metal)};
+    // REVISION of the RTL under test, with no value of its own
+    if (!$value$plusargs("revision_major=%d", revision_major)) $fatal(1, "UNIT FAIL +revision_major not given");
+    if (!$value$plusargs("revision_minor=%d", revision_minor)) $fatal(1, "UNIT FAIL +revision_minor not given");
+    if (!$value$plusargs("revision_metal=%d", revision_metal)) $fatal(1, "UNIT FAIL +revision_metal not given");
+    revision_value = {8'h00, 8'(revision_major), 8'(revision_minor), 8'(revision_metal)};
     generator = seed;
     void'($urandom(generator));
     clk_phase = $urandom_range(0, 9999) / 1000.0;
