@@ -13,13 +13,13 @@ area-trials: $(addprefix area-synth-,$(AREA_TRIALS))
 	python3 scripts/unit_count.py $(foreach trial,$(AREA_TRIALS),$(trial)=$(AREA_WORK)/$(trial)/synth/$(subst results,reports,$(AREA_STAT)))
 
 # committed sources with the trial's patch
-area-source-%:
-	rm -rf $(AREA_WORK)/$*/source
-	mkdir -p $(AREA_WORK)/$*/source
-	git archive --format=tar HEAD | tar -x -C $(AREA_WORK)/$*/source
-	if [ "$*" != base ]; then patch -p1 -d $(AREA_WORK)/$*/source < $(AREA_TRIAL_DIR)/$*.patch; fi
+# Synthesis, bench and placement each take a copy of their own, so that they can run side by side.
+area_source = rm -rf $(AREA_WORK)/$(1)/$(2) && mkdir -p $(AREA_WORK)/$(1)/$(2) && \
+  git archive --format=tar HEAD | tar -x -C $(AREA_WORK)/$(1)/$(2) && \
+  if [ "$(1)" != base ]; then patch -p1 -d $(AREA_WORK)/$(1)/$(2) < $(AREA_TRIAL_DIR)/$(1).patch; fi
 
-area-synth-%: area-source-%
+area-synth-%:
+	$(call area_source,$*,source)
 	rm -rf $(AREA_WORK)/$*/synth
 	mkdir -p $(AREA_WORK)/$*/synth
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(AREA_WORK)/$*/source/flow/config.mk \
@@ -28,8 +28,9 @@ area-synth-%: area-source-%
 
 # The bench checks every bin and register against the model's vectors, so a trial that passes it is bit-exact
 # on those runs.
-area-bench-%: area-source-%
-	cd $(AREA_WORK)/$*/source && signoff run signoff/hic.toml --only design,bench --out $(AREA_WORK)/$*/bench
+area-bench-%:
+	$(call area_source,$*,bench_source)
+	cd $(AREA_WORK)/$*/bench_source && signoff run signoff/hic.toml --only design,bench --out $(AREA_WORK)/$*/bench
 
 # logic cells of the largest units by function
 # The split synthesis always runs again in a work folder of its own, since the flow's rule for it does not
@@ -46,3 +47,13 @@ count-functions:
 	  $(FUNCTION_WORK)/results/ihp-sg13g2/hic/base/1_2_yosys.v
 	python3 scripts/function_count.py --split $(FUNCTION_STAT) \
 	  --units $(COUNT_WORK)/lanes1/reports/ihp-sg13g2/hic/base/synth_stat.json
+
+# A trial's copy through the flow's placement, for its placed area in release 1.1's outline
+AREA_THREADS ?= 8
+
+area-place-%:
+	$(call area_source,$*,flow_source)
+	rm -rf $(AREA_WORK)/$*/flow
+	mkdir -p $(AREA_WORK)/$*/flow
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(AREA_WORK)/$*/flow_source/flow/config.mk \
+	  WORK_HOME=$(AREA_WORK)/$*/flow NUM_CORES=$(AREA_THREADS) place
