@@ -91,8 +91,9 @@ yet or has not passed.
      - high
      - Estimates restated, south pin window 60 um and row 2,255 um, rows checked against the smallest outline.
        ring2 moves inside if less than 40 um is spare.
-     - ``runs/unit_count.rst`` (cells by unit), floorplan check in CI on the placed design
-     - counted, 47% over the plan
+     - ``runs/unit_count.rst`` (cells by unit), ``runs/area_1_1.rst`` (cells by function and area by unit of
+       release 1.1, changes that take cells back), floorplan check in CI on the placed design
+     - counted, 41% over the plan in release 1.1, changes sized
    * - R9
      - Macro inputs need up to 1.06 ns of hold at slow (A_DIN) against 0.33 ns from a flop, -0.78 ns on 414
        pins and about 830 delay cells in no budget. The read path used 7.55 ns and a 0.15 ns setup.

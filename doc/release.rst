@@ -104,7 +104,8 @@ Known weaknesses
   model results give.
 * Four mutants survive, none of them visible at a port (``doc/verification.rst``).
 * The block has 43,707 logic cells against the 31,000 planned in release 1.1 (43,633 in 1.0), for the reasons
-  that the specification gives under Sizes and margins (review finding R8).
+  that the specification gives under Sizes and margins (review finding R8). ``runs/area_1_1.rst`` counts where
+  they go and sizes the changes that would take them back on new base layers.
 * Release 1.1 keeps 0.019 ns of hold at fast, at a data input of ring memory 2. With the SRAM pins clocked at
   the registers' depth, their inputs need more hold delay than in 1.0 (+0.074 ns there), and the routed repair's
   last round reads that endpoint above its 25 ps margin once it has updated its own parasitics.

@@ -48,12 +48,13 @@ count-functions:
 	python3 scripts/function_count.py --split $(FUNCTION_STAT) \
 	  --units $(COUNT_WORK)/lanes1/reports/ihp-sg13g2/hic/base/synth_stat.json
 
-# A trial's copy through the flow's placement, for its placed area in release 1.1's outline
+# A trial's copy through the flow, by default to placement, for its area in release 1.1's outline
 AREA_THREADS ?= 8
+AREA_STAGE ?= place
 
-area-place-%:
+area-flow-%:
 	$(call area_source,$*,flow_source)
 	rm -rf $(AREA_WORK)/$*/flow
 	mkdir -p $(AREA_WORK)/$*/flow
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(AREA_WORK)/$*/flow_source/flow/config.mk \
-	  WORK_HOME=$(AREA_WORK)/$*/flow NUM_CORES=$(AREA_THREADS) place
+	  WORK_HOME=$(AREA_WORK)/$*/flow NUM_CORES=$(AREA_THREADS) $(AREA_STAGE)
