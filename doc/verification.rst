@@ -112,26 +112,26 @@ Both failing cases were run on the binary that sign-off built in run ``bench_fro
    obj/bench +verilator+seed+1 +test=workload +revision_major=1 +revision_metal=0 +period_ns=10
    BENCH FAIL workload: REVISION after reset: expected REVISION MINOR (+revision_minor) not given
 
-The runs after the change, each in its own folder:
+The runs after the change, each in its own folder of run ``bench_frozen``:
 
 =======================  ========================================================  ==============================
-Run                      Command                                                   Result
+Folder                   Command                                                   Result
 =======================  ========================================================  ==============================
-``bench_frozen/bench``        ``signoff run signoff/hic.toml --only design,bench``      design 14 of 14, bench 16 of
+``bench``                ``signoff run signoff/hic.toml --only design,bench``      design 14 of 14, bench 16 of
                                                                                    16, ``symbol_cycles`` 69,120,
                                                                                    ``latency_cycles`` 23,827
-``bench_frozen/mutants``      ``signoff run signoff/hic.toml``                          mutants 27 of 30 and 19 of 20
+``mutants``              ``signoff run signoff/hic.toml``                          mutants 27 of 30 and 19 of 20
                          ``--only mutants,coverage -j 4``                          with the same four survivors,
                                                                                    coverage 97.3% of lines and
                                                                                    95.6% of branches
-``bench_frozen/eco_bench``    ``make eco-source``, then ``signoff run``                 design 14 of 14, bench 16 of
+``eco_bench``            ``make eco-source``, then ``signoff run``                 design 14 of 14, bench 16 of
                          ``eco/revision_metal1/hic_eco.toml --only design,bench``  16, REVISION read as 0x010101
-``bench_frozen/gatesim``      ``--only gatesim -j 4`` with release 1.1's                24 of 24
+``gatesim``              ``--only gatesim -j 4`` with release 1.1's                24 of 24
                          ``1_2_yosys.v`` and ``6_final.odb``
-``bench_frozen/sim``          ``make scan-shift`` and ``make four-state`` with          both pass, chains of 73, 843
+``sim``                  ``make scan-shift`` and ``make four-state`` with          both pass, chains of 73, 843
                          ``FLOW_RESULTS``, ``FLOW_REPORTS`` and ``SIM_WORK``       (six) and 839 flops
                          pointed at release 1.1
-``bench_frozen/power``        ``make idle-power`` on release 1.1 with                   idle 1.714 mW, after traffic
+``power``                ``make idle-power`` on release 1.1 with                   idle 1.714 mW, after traffic
                          ``POWER_THREADS=2``                                       1.716 mW, sustained 14.641 mW,
                                                                                    11.71% and 11.72% at slow
 =======================  ========================================================  ==============================

@@ -28,6 +28,8 @@ Run                      Stage reached               WNS (ns)  TNS (ns)  Hold (n
 ``signoff_1_1``          sign-off, SIGNOFF PASS      +0.231    0         +0.019     0         0    891,369
 ``signoff_1_1_release``  release bars, SIGNOFF PASS  +0.231    0         +0.019     0         0    891,369
 ``eco_revision_metal1``  ECO sign-off, SIGNOFF PASS  +0.230    0         +0.019     0         0    891,369
+``area_1_1``             synthesis, 12 trials        \-        \-        \-         \-        \-   \-
+``area_recovery_set``    GDS, sign-off timing only   +0.246    0         +0.059     0         0    814,455
 =======================  ==========================  ========  ========  =========  ========  ===  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there.
@@ -36,4 +38,5 @@ follows the clock tree (placement parasitics), and DRC as the router's violation
 and later sign-off figures are sign-off's, with maximum RC and derates, and its DRC count is the kit deck's.
 The ``clock_structure`` and ``tree_sram_leaf`` figures are the flow's own after the repair that follows the
 tree, for the version that the flow keeps, and the ``eco_rounds`` figures are the routed repair's own
-extraction. The ECO's area is that of its start, since a metal-only change moves no cell.
+extraction. The ECO's area is that of its start, since a metal-only change moves no cell. The ``area_recovery_set``
+figures are sign-off's timing groups on a trial's layout, and its DRC count is the router's.

@@ -101,11 +101,26 @@ Closed: everything the statement of work asks of the block, from the specificati
 layout, its hand-off views (`make views`) and the integration notes, and release 1.1 with its proof ECO.
 Nothing is pending (`signoff/pending` is empty).
 
+After release 1.1, and without changing its RTL, flow or figures:
+- The testbench holds no figure of one revision or layout. REVISION's three fields come from plusargs that
+  `design.json` gives every run, and a missing one fails the run at its first REVISION check, so `tb/` can be
+  kept unchanged through new base layers. The bench, mutants, coverage, the gate-level runs on release 1.1's
+  netlists and the own benches on its layout passed again with the same figures (run `bench_frozen`,
+  `doc/verification.rst`).
+- Release 1.1's cells and area are counted by unit, by function and on the layout, and the changes that could
+  take cells back were each synthesized and run through the bench (runs `area_1_1` and `area_recovery_set`
+  from commit `dcc8fa6`, `runs/area_1_1.rst`, trials in `runs/area_trials/`). The proposed set (one complex multiplier a lane, the butterfly's multiplier serving the
+  canceller, the prefilter's one-hot pair select with 14-bit coefficients, and synthesis without ABC's buffers)
+  gives 37,766 logic cells (-13.6%) and 37,875 synthesized cells in place of 89,766, keeps the latency at 23,829
+  cycles, and takes the standard cells from 891,369 to 814,455 um2 through the committed flow, for an outline
+  4.1% smaller at 52% in which both macro rows still fit. None of it is made yet: it is the start of an area
+  recovery on new base layers.
+
 Known weaknesses, none of them a sign-off failure:
 - the channel estimate over the sideband bins follows SPIKE_VALUE rather than the channel (review finding C6),
   so suppression depends on the host level and is capped by strong echoes;
 - four surviving mutants, none visible at a port (`doc/verification.rst`);
-- the cell count is 41% over the planned 31,000 (review finding R8);
+- the cell count is 41% over the planned 31,000 (review finding R8), and 22% over with the proposed set;
 - hold at fast keeps 0.019 ns in release 1.1, at a data input of ring memory 2, now that the SRAM pins are
   clocked at the registers' depth; the clock skew at slow keeps 0.05 ns of its limit, set by registers.
 
@@ -114,18 +129,18 @@ Known weaknesses, none of them a sign-off failure:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `hic.sv` is the top |
-| `tb/` | the self-checking top-level testbench, and the benches of the scan, four-state and power checks |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan, four-state and power checks; what follows the design comes from plusargs |
 | `model/` | the bit-exact reference model, the case generator, the suppression run and model checks |
 | `tests/cases/` | stimulus and expected bins written by `model/make_cases.py`, and the bad inputs of the own checks |
 | `tests/unit/` | unit testbenches of the front, back, engine, prefilter and APB handshake |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own SDC |
 | `flow/` | the ORFS configuration and its Tcl hooks: synthesis, floorplan, pins, power grid, scan, spare cells and their plan, clock tree, routed repair, metal-only ECO |
-| `scripts/` | own checks (floorplan, clock tree, utilization, TopMetal2, scan shift, four-state, idle power, views, spare cells), hand-off views, pictures, spare plan, outline and IR feed points |
-| `mk/` | make rules of the hand-off views, the spare cells, the metal-only ECOs and the layout pictures |
+| `scripts/` | own checks (floorplan, clock tree, utilization, TopMetal2, scan shift, four-state, idle power, views, spare cells), hand-off views, pictures, spare plan, outline, IR feed points, and cell and area counts by unit and function |
+| `mk/` | make rules of the hand-off views, the spare cells, the metal-only ECOs, the layout pictures and the area trials |
 | `eco/` | one folder for each metal-only ECO: its change file, its RTL and bench patch, and its sign-off configuration |
 | `signoff/` | the sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface, floorplan with clocking and spare cells, RTL structure, verification, design review, integration notes, metal-only ECO, power, release |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the area trials' patches |
 
 ## Tools
 
