@@ -185,6 +185,24 @@ Trial (``runs/area_trials/``)          Cells    Latency  Verdict
 ``synthesis_without_buffers``          0 logic  23,827   take, the size check reads 43,840 in place of 89,766
 =====================================  =======  =======  ======================================================
 
+The costs against the specification's other figures, from the sections below. Idle power is unchanged in
+every trial because each changed unit sits under a root clock gate that is closed while idle, so only the
+sustained figure, and with it the ratio, moves (by 0.3 mW or less in every trial, estimate). Flops and gates
+are the flat or hierarchical synthesis' counts. No trial adds or removes a root gate.
+
+===============================  ======================  ============================  ==================  ===================
+Trial                            Tap loop at slow        Twiddle multiplier path       Idle power at slow  Clock structure
+===============================  ======================  ============================  ==================  ===================
+``lane_shared_multiplier``       +0.3 to +0.4 ns better  not touched                   unchanged           -73 flops, +1 gate
+``shared_twiddle_multiplier``    not touched             2:1 selects, -0.2 to -0.3 ns  unchanged           -23 flops, no gate
+                                                         on three stages (estimate)
+``prefilter_selects_and_width``  not touched             not touched                   unchanged           +18 flops, no gate
+``butterfly_three_multipliers``  not touched             stage 1 loses about 0.6 ns    unchanged           +79 flops, no gate
+                                                         (estimate)
+``canceller_three_multipliers``  not touched             not touched                   unchanged           +100 flops, no gate
+``synthesis_without_buffers``    unchanged               unchanged                     unchanged           unchanged
+===============================  ======================  ============================  ==================  ===================
+
 One multiplier in each lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -321,6 +339,9 @@ hold at the end of the flow (ns)             +0.036       +0.085
 setup at sign-off, slow (ns)                 +0.231       +0.246
 hold at sign-off, fast (ns)                  +0.019       +0.059
 port skew at sign-off (ns)                   0.219        0.206
+clock insertion and skew at slow (ns)        2.16, 0.55   2.15, 0.52
+idle power at slow, plain and after traffic  11.71%,      11.87%,
+                                             11.72%       11.89%
 ===========================================  ===========  ============  ========
 
 The set was taken through the committed flow in release 1.1's outline (``make area-flow-recovery_set
@@ -339,8 +360,13 @@ passed at every corner in both modes (typical and fast setup +3.64 and +4.36 ns,
 did the port budgets. The electrical check failed on one pin: ring memory 1's ``A_DOUT[2]`` drives 64.99 fF
 against the SRAM's limit of 64 fF at slow. SRAM data outputs are the tightest capacitance pins of release 1.1
 too (62.76 fF at the snapshot memory's ``A_DOUT[12]``), so a recovery must give them a margin in the repair.
-Clock slew, DRC, LVS, power and the other checks were not judged on the trial, and our own clock tree check
-was not run on it (sign-off read a skew of 0.516 ns and an insertion of 1.88 ns at slow).
+Clock slew, DRC, LVS, power and the other checks of sign-off were not judged on the trial.
+
+Our own clock tree and idle power checks were run in the trial's copy on its layout and sign-off's
+parasitics (``make check-clock-tree`` and ``make idle-power``). Both pass. The tree keeps the same structure,
+with insertion 2.154, 1.372 and 0.919 ns and skew 0.516, 0.332 and 0.216 ns at slow, typical and fast. Idle
+power at slow is 1.675 mW against 14.112 mW sustained (11.87%), and 11.89% after traffic. The idle figure fell
+by 0.04 mW and the sustained one by 0.53 mW, so the ratio rose by 0.16 points, as the trials expected.
 The set leaves the block at 37,766 logic cells, still 22% over the planned 31,000. What is left is mostly
 storage that the function needs (the prefilter's 1,128-flop delay line, the lane's tap file and delay line,
 the input stage's 590 flops), the butterfly's multiplier and the inversion, none of which a change of this kind

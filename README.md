@@ -113,7 +113,9 @@ After release 1.1, and without changing its RTL, flow or figures:
   canceller, the prefilter's one-hot pair select with 14-bit coefficients, and synthesis without ABC's buffers)
   gives 37,766 logic cells (-13.6%) and 37,875 synthesized cells in place of 89,766, keeps the latency at 23,829
   cycles, and takes the standard cells from 891,369 to 814,455 um2 through the committed flow, for an outline
-  4.1% smaller at 52% in which both macro rows still fit. None of it is made yet: it is the start of an area
+  4.1% smaller at 52% in which both macro rows still fit. On that layout setup and hold still pass sign-off
+  (+0.246 and +0.059 ns), the clock tree check passes and idle power at slow reads 11.87%, but one SRAM output
+  is 1 fF over its capacitance limit. None of it is made yet: it is the start of an area
   recovery on new base layers.
 
 Known weaknesses, none of them a sign-off failure:
