@@ -58,9 +58,10 @@ total                          46,318   60,005   73,254
 =============================  =======  =======  =======
 
 Units that no change touches move by up to about 300 cells from one synthesis to the next, because ABC's
-result depends on the order of the netlist it is given (the prefilter read 6,069, 6,104, 6,188, 6,358 and
-5,382 across the trials of this record with unchanged RTL). Differences of a few hundred cells in the totals
-below are this noise, and each candidate is judged on the units that it changes.
+result depends on the order of the netlist it is given. The unchanged prefilter read 6,069, 6,077, 6,104,
+6,188 and 6,358 across the trials of this record, and the patched one 5,024 in its own trial and 5,382 in the
+proposed set. Differences of a few hundred cells in the totals below are this noise, and each candidate is
+judged on the units that it changes.
 
 Cells by function
 -----------------
