@@ -223,7 +223,7 @@ spec_rows = re.findall(r"^0x([0-9A-F]{2}) +([A-Z]+) +(RW|RO) ",
                        (Path(__file__).resolve().parent.parent / "doc" / "specification.rst").read_text(), re.MULTILINE)
 spec_map = {name: (int(address, 16), access) for address, name, access in spec_rows}
 check("register map equals the specification's table", spec_map == hic.REGISTERS, str(spec_map))
-check("REVISION reads 0x010100 in release 1.1", hic.revision_word() == 0x010100, hex(hic.revision_word()))
+check("REVISION reads 0x020000 in release 2.0", hic.revision_word() == 0x020000, hex(hic.revision_word()))
 check("ID reads 0x48494301 at one lane", hic.id_word(1) == 0x48494301, hex(hic.id_word(1)))
 
 if failures:

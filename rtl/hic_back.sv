@@ -181,6 +181,9 @@ module hic_back #(
   logic        point_read;
   logic [10:0] point_bin;
   logic [31:0] point_data;
+  logic [31:0] canceller_estimate;
+  logic [31:0] product_re;
+  logic [31:0] product_im;
 
   assign point_read = inversion_point_read || canceller_point_read;
   assign point_bin = inversion_point_read ? inversion_point_bin : canceller_point_bin;
@@ -212,9 +215,13 @@ module hic_back #(
     .bin_write_b  (bin_write_b),
     .bin_number_b (bin_number_b),
     .bin_value_b  (bin_value_b),
-    .point_read   (point_read),
-    .point_bin    (point_bin),
-    .point_data   (point_data)
+    .point_read     (point_read),
+    .point_bin      (point_bin),
+    .point_data     (point_data),
+    .product_mode   (canceller_run),
+    .product_factor (canceller_estimate),
+    .product_re     (product_re),
+    .product_im     (product_im)
   );
 
   // spectrum memory
@@ -312,7 +319,9 @@ module hic_back #(
     .cancel_shift       (canceller_cancel_shift),
     .point_read         (canceller_point_read),
     .point_bin          (canceller_point_bin),
-    .point_data         (point_data),
+    .estimate           (canceller_estimate),
+    .product_re         (product_re),
+    .product_im         (product_im),
     .spectrum_read      (canceller_spectrum_read),
     .spectrum_address   (canceller_spectrum_address),
     .spectrum_read_data (spectrum_data),

@@ -2,10 +2,12 @@
 // Stage 1 forms the rounded sum and the 17-bit difference, stage 2 reduces the four Booth products to
 // carry-save form, and stage 3 adds, rounds and saturates them and steers both results to their banks.
 // The operands come in bank order, so the difference is negated whenever point p lies in bank 1; we fold
-// that sign into the Booth digits of the twiddle instead of swapping the operands.
+// that sign into the Booth digits of the twiddle instead of swapping the operands. While the canceller runs,
+// exact drops the rounding half and both result registers take the whole 32-bit products M * S instead.
 module hic_butterfly (
   input  logic        clk,
   input  logic        halve,
+  input  logic        exact,
   input  logic [31:0] operand0,
   input  logic [31:0] operand1,
   input  logic        negate_difference,
@@ -17,8 +19,8 @@ module hic_butterfly (
 );
 
   // Inverting the sign bit of Booth row i adds 2^(17 + 2i) to it. This constant takes that off again for
-  // all sixteen rows (-2 * 0xAAAA0000 modulo 2^32) and adds the rounding half for a shift by 14.
-  localparam logic [31:0] ROW_CORRECTION = 32'hAAAC_2000;
+  // all sixteen rows (-2 * 0xAAAA0000 modulo 2^32).
+  localparam logic [31:0] ROW_CORRECTION = 32'hAAAC_0000;
 
   function automatic logic [15:0] saturate(input logic [17:0] value);
     if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
@@ -119,7 +121,8 @@ module hic_butterfly (
         rows[i][2 * i - 2] = cosine_increment[i - 1];
         rows[8 + i][2 * i - 2] = sine_increment[i - 1];
       end
-      rows[16] = ROW_CORRECTION | (32'(cosine_increment[7]) << 14);
+      // rounding half for a shift by 14, and a second one for 15
+      rows[16] = ROW_CORRECTION | (32'(!exact) << 13) | (32'(cosine_increment[7]) << 14);
       rows[17] = (32'(sine_increment[7]) << 14) | (32'(halve) << 13);
     end
 
@@ -169,8 +172,13 @@ module hic_butterfly (
   end
 
   always_ff @(posedge clk) begin
-    bank0_result <= swap_results ? {bottom[1], bottom[0]} : top_stage2;
-    bank1_result <= swap_results ? top_stage2 : {bottom[1], bottom[0]};
+    if (exact) begin
+      bank0_result <= product[0];
+      bank1_result <= product[1];
+    end else begin
+      bank0_result <= swap_results ? {bottom[1], bottom[0]} : top_stage2;
+      bank1_result <= swap_results ? top_stage2 : {bottom[1], bottom[0]};
+    end
   end
 
 endmodule

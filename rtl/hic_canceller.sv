@@ -1,8 +1,9 @@
 // Canceller, out = sat16(R - rnd(M * S, sh)) for the 382 sideband bins in increasing bin number
 // A bin is issued every second cycle, with the estimate word and the host point read in the first cycle and the
-// received word in the second. The re and im parts of M * S then pass one Booth tree a cycle apart. The pipeline
-// never stalls. A bin that reaches the end while the output buffer is full is dropped together with every bin
-// behind it, and issue starts again from that bin.
+// received word in the second. The engine's butterfly forms M * S, which comes back whole four cycles after the
+// estimate word, and its re and im parts then pass the scaling a cycle apart. The pipeline never stalls. A bin
+// that reaches the end while the output buffer is full is dropped together with every bin behind it, and issue
+// starts again from that bin.
 module hic_canceller #(
   parameter int LANES = 1
 ) (
@@ -14,7 +15,9 @@ module hic_canceller #(
 
   output logic        point_read,
   output logic [10:0] point_bin,
-  input  logic [31:0] point_data,
+  output logic [31:0] estimate,
+  input  logic [31:0] product_re,
+  input  logic [31:0] product_im,
 
   output logic        spectrum_read,
   output logic [9:0]  spectrum_address,
@@ -44,7 +47,7 @@ module hic_canceller #(
   logic       second;
   logic [8:0] issue_bin;
   logic [8:0] done_bin;
-  logic [7:1] stage;
+  logic [9:1] stage;
   logic       active;
   logic       kill;
   logic       issue;
@@ -52,8 +55,8 @@ module hic_canceller #(
   // issue
   // Nothing is issued while the buffer is full, so a long stall drops one bin and not one every eight cycles.
   assign active = state == ACTIVE;
-  assign kill = active && stage[7] && buffer_full;
-  assign result_valid = active && stage[7] && !buffer_full;
+  assign kill = active && stage[9] && buffer_full;
+  assign result_valid = active && stage[9] && !buffer_full;
   assign issue = active && !kill && !second && issue_bin < 9'd382 && !buffer_full;
 
   assign point_read = issue;
@@ -92,7 +95,7 @@ module hic_canceller #(
             if (second) begin
               issue_bin <= issue_bin + 9'd1;
             end
-            stage <= {stage[6:1], issue};
+            stage <= {stage[8:1], issue};
           end
           if (result_valid) begin
             done_bin <= done_bin + 9'd1;
@@ -126,124 +129,23 @@ module hic_canceller #(
   end
 
   // operands
-  // The host word is loaded as {im, re} and swapped a cycle later, so each half of the tree keeps one input.
-  logic [31:0] estimate;
-  logic [31:0] host;
+  // The received word waits in a second register, because the next bin's word arrives before the product.
   logic [31:0] received;
+  logic [31:0] received_hold;
+  logic [31:0] imaginary_hold;
 
   always_ff @(posedge clk) begin
     if (stage[3]) begin
       estimate <= spectrum_read_data;
-      host <= point_data;
-    end else if (stage[4]) begin
-      host <= {host[15:0], host[31:16]};
     end
     if (stage[4]) begin
       received <= spectrum_read_data;
     end
-  end
-
-  // Booth tree
-  // Q.re = M.re * S.re - M.im * S.im and Q.im = M.re * S.im + M.im * S.re are each one sum of 16 radix-4 Booth
-  // rows, reduced to carry-save form. Every row has its sign bit inverted, which leaves it 2^17 short at its own
-  // weight, and the constant row adds that back for all 16 rows modulo 2^33.
-  localparam logic [32:0] ROW_CORRECTION = 33'h0_aaac_0000;
-
-  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
-    logic one;
-    logic two;
-    one = bits[1] ^ bits[0];
-    two = (bits[2] && !bits[1] && !bits[0]) || (!bits[2] && bits[1] && bits[0]);
-    return {bits[2], two, one};
-  endfunction
-
-  function automatic logic [17:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit,
-                                            input logic negate);
-    logic [17:0] magnitude;
-    if (digit[0]) begin
-      magnitude = {{2{multiplicand[15]}}, multiplicand};
-    end else if (digit[1]) begin
-      magnitude = {multiplicand[15], multiplicand, 1'b0};
-    end else begin
-      magnitude = '0;
+    if (stage[6]) begin
+      received_hold <= received;
     end
-    return magnitude ^ {18{digit[2] ^ negate}};
-  endfunction
-
-  function automatic logic [65:0] compress(input logic [32:0] left, input logic [32:0] middle,
-                                          input logic [32:0] right);
-    logic [32:0] sum;
-    logic [32:0] carry;
-    sum = left ^ middle ^ right;
-    carry = (left & middle) | (left & right) | (middle & right);
-    return {carry[31:0], 1'b0, sum};
-  endfunction
-
-  logic        subtract;
-  logic [16:0] multiplier_one;
-  logic [16:0] multiplier_two;
-  logic [32:0] rows [18];
-  logic [32:0] level_one [12];
-  logic [32:0] level_two [8];
-  logic [32:0] level_three [6];
-  logic [32:0] level_four [4];
-  logic [32:0] level_five [3];
-  logic [32:0] reduced_sum;
-  logic [32:0] reduced_carry;
-
-  assign subtract = stage[4];
-  assign multiplier_one = {estimate[15:0], 1'b0};
-  assign multiplier_two = {estimate[31:16], 1'b0};
-
-  always_comb begin
-    rows[16] = ROW_CORRECTION;
-    rows[17] = '0;
-    for (int index = 0; index < 8; index++) begin
-      logic [2:0]  digit_one;
-      logic [2:0]  digit_two;
-      logic [17:0] row_one;
-      logic [17:0] row_two;
-      digit_one = booth_digit(multiplier_one[2 * index +: 3]);
-      digit_two = booth_digit(multiplier_two[2 * index +: 3]);
-      row_one = booth_row(host[15:0], digit_one, 1'b0);
-      row_two = booth_row(host[31:16], digit_two, subtract);
-      rows[index] = 33'({!row_one[17], row_one[16:0]}) << (2 * index);
-      rows[8 + index] = 33'({!row_two[17], row_two[16:0]}) << (2 * index);
-      rows[16][2 * index] = digit_one[2];
-      rows[17][2 * index] = digit_two[2] ^ subtract;
-    end
-    for (int group = 0; group < 6; group++) begin
-      {level_one[2 * group + 1], level_one[2 * group]} = compress(rows[3 * group], rows[3 * group + 1],
-                                                                  rows[3 * group + 2]);
-    end
-    for (int group = 0; group < 4; group++) begin
-      {level_two[2 * group + 1], level_two[2 * group]} = compress(level_one[3 * group], level_one[3 * group + 1],
-                                                                  level_one[3 * group + 2]);
-    end
-    for (int group = 0; group < 2; group++) begin
-      {level_three[2 * group + 1], level_three[2 * group]} = compress(level_two[3 * group],
-                                                                      level_two[3 * group + 1],
-                                                                      level_two[3 * group + 2]);
-    end
-    level_three[4] = level_two[6];
-    level_three[5] = level_two[7];
-    for (int group = 0; group < 2; group++) begin
-      {level_four[2 * group + 1], level_four[2 * group]} = compress(level_three[3 * group],
-                                                                    level_three[3 * group + 1],
-                                                                    level_three[3 * group + 2]);
-    end
-    {level_five[1], level_five[0]} = compress(level_four[0], level_four[1], level_four[2]);
-    level_five[2] = level_four[3];
-    {reduced_carry, reduced_sum} = compress(level_five[0], level_five[1], level_five[2]);
-  end
-
-  logic [32:0] partial_sum;
-  logic [32:0] partial_carry;
-
-  always_ff @(posedge clk) begin
-    if (stage[4] || stage[5]) begin
-      partial_sum <= reduced_sum;
-      partial_carry <= reduced_carry;
+    if (stage[7]) begin
+      imaginary_hold <= product_im;
     end
   end
 
@@ -256,7 +158,7 @@ module hic_canceller #(
   logic signed [18:0] scaled;
   logic [15:0]        received_part;
 
-  assign combined = partial_sum + partial_carry;
+  assign combined = 33'(signed'(stage[7] ? product_re : imaginary_hold));
   assign doubled = {combined, 1'b0};
   assign shifted = doubled >>> shift;
 
@@ -271,9 +173,9 @@ module hic_canceller #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage[5] || stage[6]) begin
+    if (stage[7] || stage[8]) begin
       scaled <= clamped;
-      received_part <= stage[5] ? received[15:0] : received[31:16];
+      received_part <= stage[7] ? received_hold[15:0] : received_hold[31:16];
     end
   end
 
@@ -297,7 +199,7 @@ module hic_canceller #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage[6]) begin
+    if (stage[8]) begin
       corrected_re <= corrected;
     end
   end

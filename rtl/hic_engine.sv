@@ -2,7 +2,8 @@
 // Stage 1 takes its pairs from the load port, stages 2 to 11 read both points from the working set and
 // write the results back, and every stage ends with a 16-cycle drain, so a stage never reads a point that
 // the previous one has still to write. Point a lies in bank parity(a) at word a[10:1], so the two points of
-// a butterfly always sit in different macros. The last stage also hands its bins to the back.
+// a butterfly always sit in different macros. The last stage also hands its bins to the back. While the
+// canceller runs, the butterfly multiplies each host point that it reads by the canceller's estimate word.
 module hic_engine #(
   parameter int LANES = 1
 ) (
@@ -24,7 +25,11 @@ module hic_engine #(
   output logic [31:0] bin_value_b,
   input  logic        point_read,
   input  logic [10:0] point_bin,
-  output logic [31:0] point_data
+  output logic [31:0] point_data,
+  input  logic        product_mode,
+  input  logic [31:0] product_factor,
+  output logic [31:0] product_re,
+  output logic [31:0] product_im
 );
 
   localparam int TAPS = 16 * LANES;
@@ -65,7 +70,8 @@ module hic_engine #(
     .gated_clk (engine_clock)
   );
 
-  assign activity = job_start || job_busy || point_read;
+  // The butterfly pipeline must not stop under a product in flight, so the gate stays open through a cancel.
+  assign activity = job_start || job_busy || point_read || product_mode;
 
   // The gate stays open during reset, so that the flops behind it also see the reset with a clock when
   // a simulation starts with reset_n already low and gives them no reset edge.
@@ -111,6 +117,7 @@ module hic_engine #(
   logic        first_stage;
   logic [10:0] span;
   logic        halve;
+  logic        exact;
 
   assign span = 11'b1 << (LAST_STAGE - stage);
   assign issue_valid = phase == ISSUE;
@@ -158,14 +165,17 @@ module hic_engine #(
   end
 
   // Stage flags for the datapath, from flops because they fan out to every operand and result bit.
-  // They follow a new stage one cycle late, which is before its first butterfly reaches them.
+  // They follow a new stage one cycle late, which is before its first butterfly reaches them. A cancel
+  // starts after the host window's last write and ends before the next job's first load.
   always_ff @(posedge engine_clock or negedge reset_n) begin
     if (!reset_n) begin
       first_stage <= 1'b1;
       halve <= 1'b1;
+      exact <= 1'b0;
     end else begin
-      first_stage <= stage == 4'd1;
-      halve <= !tap_job || stage == 4'd1 || span < 11'(TAPS);
+      first_stage <= stage == 4'd1 || product_mode;
+      halve <= (!tap_job || stage == 4'd1 || span < 11'(TAPS)) && !product_mode;
+      exact <= product_mode;
     end
   end
 
@@ -251,12 +261,16 @@ module hic_engine #(
   logic [31:0] load0;
   logic [31:0] load1;
 
+  // a host point for the canceller enters as operand 0 against a zero operand 1
   always_ff @(posedge engine_clock) begin
     capture0 <= read_data0;
     capture1 <= read_data1;
     if (load_valid) begin
       load0 <= load_a;
       load1 <= load_b;
+    end else if (exact) begin
+      load0 <= point_data;
+      load1 <= '0;
     end
   end
 
@@ -297,6 +311,8 @@ module hic_engine #(
   hic_twiddle u_twiddle (
     .clk           (engine_clock),
     .index         (twiddle_index),
+    .product_mode  (exact),
+    .factor        (product_factor),
     .cosine_digits (cosine_digits),
     .sine_digits   (sine_digits)
   );
@@ -317,6 +333,7 @@ module hic_engine #(
   hic_butterfly u_butterfly (
     .clk               (engine_clock),
     .halve             (halve),
+    .exact             (exact),
     .operand0          (first_stage ? load0 : capture0),
     .operand1          (first_stage ? load1 : capture1),
     .negate_difference (negate_stage1),
@@ -362,6 +379,8 @@ module hic_engine #(
   end
 
   assign point_data = point_bank_data ? capture1 : capture0;
+  assign product_re = write_data0;
+  assign product_im = write_data1;
 
   // the two points of every read and every write lie in different banks
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
 // Equalizer: the lanes, the 32-cycle slot counter, the lane sum and y, and the snapshot words.
 // A slot starts on slot_start. The lanes' sums are final in cycle 18, so y(n) is registered at the end of that
 // cycle. The error e(n-1) and its component sum are copied at the slot start, because the error unit
-// overwrites its result for sample n while the update pass of slot n still runs. The step and the anchor are
-// copied there as well, since the next slot's set can arrive in cycle 31.
+// overwrites its result for sample n while the update pass of slot n still runs. The tap loops of a slot run in
+// cycles 19 to 34, so the equalizer stays busy three cycles past the slot, and the step and the anchor are
+// copied in cycle 15, since the next slot's set can arrive in cycle 31.
 module hic_equalizer #(
   parameter int LANES = 1
 ) (
@@ -33,26 +34,46 @@ module hic_equalizer #(
   output logic               slot_free
 );
 
+  logic       slot_running;
   logic [4:0] slot_cycle;
+  logic       loop_active;
+  logic [3:0] loop_count;
 
-  // slot counter
+  // slot counter, and the tap loops that run on into the next slot
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      slot_active <= 1'b0;
+      slot_running <= 1'b0;
       slot_cycle <= '0;
     end else if (slot_start) begin
-      slot_active <= 1'b1;
+      slot_running <= 1'b1;
       slot_cycle <= '0;
-    end else if (slot_active) begin
+    end else if (slot_running) begin
       slot_cycle <= slot_cycle + 5'd1;
       if (slot_cycle == 5'd31) begin
-        slot_active <= 1'b0;
+        slot_running <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      loop_active <= 1'b0;
+      loop_count <= '0;
+    end else if (slot_running && (slot_cycle == 5'd18)) begin
+      loop_active <= 1'b1;
+      loop_count <= '0;
+    end else if (loop_active) begin
+      loop_count <= loop_count + 4'd1;
+      if (loop_count == 4'd15) begin
+        loop_active <= 1'b0;
       end
     end
   end
 
   // A sample taken in cycle 30 starts its slot right after cycle 31, so back-to-back slots are 32 cycles apart.
-  assign slot_free = !slot_active || (slot_cycle >= 5'd30);
+  // A restart and the root clock gate wait for the loops as well.
+  assign slot_free = !slot_running || (slot_cycle >= 5'd30);
+  assign slot_active = slot_running || loop_active;
 
   // per-slot copies of the error, the step and the anchor
   logic signed [15:0] slot_error_re;
@@ -70,16 +91,20 @@ module hic_equalizer #(
       slot_step <= '0;
       slot_anchor_value <= '0;
       slot_anchor_index <= '0;
-    end else if (slot_start) begin
-      slot_error_re <= error_re;
-      slot_error_im <= error_im;
-      slot_error_sum <= 17'(error_re) + 17'(error_im);
-      slot_step <= step;
-      slot_anchor_index <= anchor_index;
-      if (leak == 4'd0) begin
-        slot_anchor_value <= '0;
-      end else begin
-        slot_anchor_value <= anchor_value >>> leak;
+    end else begin
+      if (slot_start) begin
+        slot_error_re <= error_re;
+        slot_error_im <= error_im;
+        slot_error_sum <= 17'(error_re) + 17'(error_im);
+      end
+      if (slot_running && (slot_cycle == 5'd15)) begin
+        slot_step <= step;
+        slot_anchor_index <= anchor_index;
+        if (leak == 4'd0) begin
+          slot_anchor_value <= '0;
+        end else begin
+          slot_anchor_value <= anchor_value >>> leak;
+        end
       end
     end
   end
@@ -154,8 +179,8 @@ module hic_equalizer #(
       y_im <= '0;
       y_valid <= 1'b0;
     end else begin
-      y_valid <= slot_active && (slot_cycle == 5'd18);
-      if (slot_active && (slot_cycle == 5'd18)) begin
+      y_valid <= slot_running && (slot_cycle == 5'd18);
+      if (slot_running && (slot_cycle == 5'd18)) begin
         if (rounded_re > 21'sd32767) begin
           y_re <= 16'sh7fff;
         end else if (rounded_re < -21'sd32768) begin
@@ -175,9 +200,13 @@ module hic_equalizer #(
   end
 
   // Snapshot words 0 to 15 come from the filter operands of lanes 0 and 1 in cycles 1 to 16. At LANES = 3,
-  // lane 2's taps are paired from the loop reads of the update pass into words 16 to 23.
+  // lane 2's taps are paired from the loop reads into words 16 to 23, and the last pair is written in cycle 34.
+  // A filter-pass write of the next slot wins over it, since that slot can only take a snapshot when its strobe
+  // has dropped the symbol.
   logic        snapshot_slot;
   logic        owned_half;
+  logic        loop_snapshot;
+  logic        loop_half;
   logic [31:0] lane_low;
   logic [31:0] lane_high;
   logic [31:0] pair_low;
@@ -189,6 +218,8 @@ module hic_equalizer #(
     if (!reset_n) begin
       snapshot_slot <= 1'b0;
       owned_half <= 1'b0;
+      loop_snapshot <= 1'b0;
+      loop_half <= 1'b0;
       pair_low <= '0;
       snapshot_write <= 1'b0;
       snapshot_address <= '0;
@@ -200,23 +231,27 @@ module hic_equalizer #(
       if (symbol_open) begin
         owned_half <= snapshot_half;
       end
+      if (slot_running && (slot_cycle == 5'd18)) begin
+        loop_snapshot <= snapshot_slot;
+        loop_half <= owned_half;
+      end
 
       snapshot_write <= 1'b0;
-      if (snapshot_slot && slot_active && (slot_cycle >= 5'd1) && (slot_cycle <= 5'd16)) begin
+      if (LANES > 2) begin
+        if (loop_snapshot && loop_active && !loop_count[0]) begin
+          pair_low <= lane_loop_tap[LANES - 1];
+        end
+        if (loop_snapshot && loop_active && loop_count[0]) begin
+          snapshot_write <= 1'b1;
+          snapshot_address <= {loop_half, 2'b10, loop_count[3:1]};
+          snapshot_data <= {lane_loop_tap[LANES - 1], pair_low};
+        end
+      end
+
+      if (snapshot_slot && slot_running && (slot_cycle >= 5'd1) && (slot_cycle <= 5'd16)) begin
         snapshot_write <= 1'b1;
         snapshot_address <= {owned_half, 5'(slot_cycle - 5'd1)};
         snapshot_data <= {lane_high, lane_low};
-      end
-
-      if (LANES > 2) begin
-        if (snapshot_slot && slot_active && (slot_cycle >= 5'd16) && !slot_cycle[0]) begin
-          pair_low <= lane_loop_tap[LANES - 1];
-        end
-        if (snapshot_slot && slot_active && (slot_cycle >= 5'd17) && slot_cycle[0]) begin
-          snapshot_write <= 1'b1;
-          snapshot_address <= {owned_half, 2'b10, slot_cycle[3:1]};
-          snapshot_data <= {lane_loop_tap[LANES - 1], pair_low};
-        end
       end
     end
   end

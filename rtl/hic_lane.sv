@@ -1,9 +1,9 @@
 // Equalizer lane: 16 complex taps, their delay-line entries, the filter pass and the tap update.
-// A slot runs the filter pass in cycles 0 to 15 (tap k with x(n-k) in cycle k) and the update pass for the
-// previous sample in cycles 16 to 31, where tap k is read, leaked, updated and written back in cycle 16 + k.
-// The update term is computed from e(n-1) and x(n-1-k) over the three cycles before, and the anchor tap's term
-// also carries the leak of the start-up spike. A restart clears every tap and the delay line in one cycle and
-// writes the spike through the tap loop in the next.
+// A slot runs the filter pass in cycles 0 to 15 (tap k with x(n-k) in cycle k), and from cycle 16 the same
+// complex multiplier takes the update terms for the previous sample, one tap a cycle. Tap k is then read,
+// leaked, updated and written back in cycle 19 + k, so the last three loops run in the first cycles of the next
+// slot, whose filter pass reads the low taps through a read mux of its own. A restart clears every tap and the
+// delay line in one cycle and writes the spike through the tap loop in the next.
 module hic_lane (
   input  logic               clk,
   input  logic               reset_n,
@@ -39,8 +39,12 @@ module hic_lane (
   logic [15:0] tap_select;
   logic        filter_pass;
   logic [15:0] update_select;
+  logic        update_pass;
   logic [15:0] write_select;
   logic [15:0] leak_select;
+  logic        product_valid;
+  logic        product_update;
+  logic        product_first;
 
   // pass sequencing
   always_ff @(posedge clk or negedge reset_n) begin
@@ -48,30 +52,37 @@ module hic_lane (
       tap_select <= '0;
       filter_pass <= 1'b0;
       update_select <= '0;
+      update_pass <= 1'b0;
       write_select <= '0;
       leak_select <= '0;
     end else begin
       if (slot_start) begin
         tap_select <= 16'h0001;
         filter_pass <= 1'b1;
-        leak_select <= 16'h0001 << leak;
       end else begin
-        tap_select <= {tap_select[14:0], tap_select[15] & filter_pass};
+        tap_select <= {tap_select[14:0], 1'b0};
         if (tap_select[15]) begin
           filter_pass <= 1'b0;
         end
       end
 
-      if (filter_pass && tap_select[12]) begin
+      if (filter_pass && tap_select[15]) begin
         update_select <= 16'h0001;
+        update_pass <= 1'b1;
       end else begin
         update_select <= {update_select[14:0], 1'b0};
+        if (update_select[15]) begin
+          update_pass <= 1'b0;
+        end
       end
 
+      // The loops of taps 13 to 15 fall into the next slot, which may carry a new LEAK, so the leak select
+      // is taken when the first update term leaves the multiplier.
       if (restart_clear) begin
         write_select <= spike_select;
-      end else if (filter_pass && tap_select[15]) begin
+      end else if (product_valid && product_update && product_first) begin
         write_select <= 16'h0001;
+        leak_select <= 16'h0001 << leak;
       end else begin
         write_select <= {write_select[14:0], 1'b0};
       end
@@ -103,102 +114,125 @@ module hic_lane (
   assign shift_out_im = line_im[15];
   assign shift_out_valid = line_valid[15];
 
-  // tap read, one-hot
+  // tap reads, one-hot: the filter read and the loop read
   logic signed [15:0] read_re;
   logic signed [15:0] read_im;
+  logic signed [15:0] loop_read_re;
+  logic signed [15:0] loop_read_im;
 
   always_comb begin
     read_re = '0;
     read_im = '0;
+    loop_read_re = '0;
+    loop_read_im = '0;
     for (int k = 0; k < 16; k++) begin
       read_re = read_re | (tap_re[k] & {16{tap_select[k]}});
       read_im = read_im | (tap_im[k] & {16{tap_select[k]}});
+      loop_read_re = loop_read_re | (tap_re[k] & {16{write_select[k]}});
+      loop_read_im = loop_read_im | (tap_im[k] & {16{write_select[k]}});
     end
   end
 
-  assign loop_tap = {read_im, read_re};
+  assign loop_tap = {loop_read_im, loop_read_re};
 
-  // delay-line reads for the filter (x(n-k)) and the update (x(n-1-k))
-  logic signed [11:0] filter_x_re;
-  logic signed [11:0] filter_x_im;
-  logic signed [11:0] update_x_re;
-  logic signed [11:0] update_x_im;
+  // delay-line read: x(n-k) in the filter pass, x(n-1-k) in the update pass
+  logic signed [11:0] x_re;
+  logic signed [11:0] x_im;
 
   always_comb begin
-    filter_x_re = '0;
-    filter_x_im = '0;
-    update_x_re = '0;
-    update_x_im = '0;
+    x_re = '0;
+    x_im = '0;
     for (int k = 0; k < 16; k++) begin
-      filter_x_re = filter_x_re | (line_re[k] & {12{tap_select[k] & line_valid[k]}});
-      filter_x_im = filter_x_im | (line_im[k] & {12{tap_select[k] & line_valid[k]}});
-      update_x_re = update_x_re | (line_re[k + 1] & {12{update_select[k] & line_valid[k + 1]}});
-      update_x_im = update_x_im | (line_im[k + 1] & {12{update_select[k] & line_valid[k + 1]}});
+      x_re = x_re | (line_re[k] & {12{tap_select[k] & line_valid[k]}})
+                  | (line_re[k + 1] & {12{update_select[k] & line_valid[k + 1]}});
+      x_im = x_im | (line_im[k] & {12{tap_select[k] & line_valid[k]}})
+                  | (line_im[k + 1] & {12{update_select[k] & line_valid[k + 1]}});
     end
   end
 
-  // Complex products use three real multipliers each: with w = a + jb and x = c + jd,
-  // re = c(a + b) - b(c + d) and im = c(a + b) + a(d - c). The pre-adds are registered with the operands.
-
-  // filter pass: operands, product, accumulate
-  logic signed [15:0] operand_w_re;
-  logic signed [15:0] operand_w_im;
-  logic signed [16:0] operand_w_sum;
-  logic signed [11:0] operand_x_re;
-  logic signed [12:0] operand_x_sum;
-  logic signed [12:0] operand_x_difference;
+  // One complex multiplier serves both passes with three real products. With p + jq the tap or the error and
+  // c + jd the sample, common = c(p + q), re = common - q(c + d) and im = common - p(c - d) for the filter
+  // product, and re = common - q(c - d), im = common - p(c + d) for e * conj(x), so only the sample's sum and
+  // difference trade places between the passes.
+  logic signed [12:0] x_sum;
+  logic signed [12:0] x_difference;
+  logic signed [11:0] operand_x;
+  logic signed [16:0] operand_pair;
+  logic signed [15:0] operand_q;
+  logic signed [12:0] operand_q_factor;
+  logic signed [15:0] operand_p;
+  logic signed [12:0] operand_p_factor;
   logic               operand_valid;
+  logic               operand_update;
   logic               operand_first;
-  logic signed [29:0] filter_common;
-  logic signed [29:0] filter_real_part;
-  logic signed [29:0] filter_imaginary_part;
+  logic               operand_anchor;
+  logic signed [29:0] common;
+  logic signed [29:0] real_part;
+  logic signed [29:0] imaginary_part;
   logic signed [28:0] product_re;
   logic signed [28:0] product_im;
-  logic               product_valid;
-  logic               product_first;
+  logic               product_anchor;
+
+  assign x_sum = 13'(x_re) + 13'(x_im);
+  assign x_difference = 13'(x_re) - 13'(x_im);
 
   always_comb begin
-    filter_common = operand_x_re * operand_w_sum;
-    filter_real_part = operand_w_im * operand_x_sum;
-    filter_imaginary_part = operand_w_re * operand_x_difference;
+    common = operand_x * operand_pair;
+    real_part = operand_q * operand_q_factor;
+    imaginary_part = operand_p * operand_p_factor;
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      operand_w_re <= '0;
-      operand_w_im <= '0;
-      operand_w_sum <= '0;
-      operand_x_re <= '0;
-      operand_x_sum <= '0;
-      operand_x_difference <= '0;
+      operand_x <= '0;
+      operand_pair <= '0;
+      operand_q <= '0;
+      operand_q_factor <= '0;
+      operand_p <= '0;
+      operand_p_factor <= '0;
       operand_valid <= 1'b0;
+      operand_update <= 1'b0;
       operand_first <= 1'b0;
+      operand_anchor <= 1'b0;
       product_re <= '0;
       product_im <= '0;
       product_valid <= 1'b0;
+      product_update <= 1'b0;
       product_first <= 1'b0;
+      product_anchor <= 1'b0;
       sum_re <= '0;
       sum_im <= '0;
     end else begin
-      operand_valid <= filter_pass;
-      operand_first <= filter_pass & tap_select[0];
+      operand_valid <= filter_pass || update_pass;
+      operand_update <= update_pass;
+      operand_first <= (filter_pass && tap_select[0]) || update_select[0];
+      operand_anchor <= |(update_select & anchor_select);
       if (filter_pass) begin
-        operand_w_re <= read_re;
-        operand_w_im <= read_im;
-        operand_w_sum <= 17'(read_re) + 17'(read_im);
-        operand_x_re <= filter_x_re;
-        operand_x_sum <= 13'(filter_x_re) + 13'(filter_x_im);
-        operand_x_difference <= 13'(filter_x_im) - 13'(filter_x_re);
+        operand_x <= x_re;
+        operand_pair <= 17'(read_re) + 17'(read_im);
+        operand_q <= read_im;
+        operand_q_factor <= x_sum;
+        operand_p <= read_re;
+        operand_p_factor <= x_difference;
+      end else if (update_pass) begin
+        operand_x <= x_re;
+        operand_pair <= error_sum;
+        operand_q <= error_im;
+        operand_q_factor <= x_difference;
+        operand_p <= error_re;
+        operand_p_factor <= x_sum;
       end
 
       product_valid <= operand_valid;
+      product_update <= operand_update;
       product_first <= operand_first;
+      product_anchor <= operand_anchor;
       if (operand_valid) begin
-        product_re <= 29'(filter_common - filter_real_part);
-        product_im <= 29'(filter_common + filter_imaginary_part);
+        product_re <= 29'(common - real_part);
+        product_im <= 29'(common - imaginary_part);
       end
 
-      if (product_valid) begin
+      if (product_valid && !product_update) begin
         if (product_first) begin
           sum_re <= 33'(product_re);
           sum_im <= 33'(product_im);
@@ -210,32 +244,9 @@ module hic_lane (
     end
   end
 
-  assign filter_tap = {operand_w_im, operand_w_re};
+  assign filter_tap = {operand_q, operand_p};
 
   // update term: u = rnd(e * conj(x), 12 + STEP), registered the cycle before its tap loop
-  // For e * conj(x) the same identity gives re = c(a + b) - b(c - d) and im = c(a + b) - a(c + d), with
-  // error_sum = a + b registered once a slot.
-  logic signed [11:0] update_operand_re;
-  logic signed [12:0] update_operand_sum;
-  logic signed [12:0] update_operand_difference;
-  logic               update_operand_valid;
-  logic               update_operand_anchor;
-  logic signed [29:0] update_common;
-  logic signed [29:0] update_real_part;
-  logic signed [29:0] update_imaginary_part;
-  logic signed [28:0] correlation_re;
-  logic signed [28:0] correlation_im;
-  logic               correlation_valid;
-  logic               correlation_anchor;
-  logic signed [17:0] update_re;
-  logic signed [17:0] update_im;
-
-  always_comb begin
-    update_common = update_operand_re * error_sum;
-    update_real_part = error_im * update_operand_difference;
-    update_imaginary_part = error_re * update_operand_sum;
-  end
-
   // rnd(a, 12 + STEP) is computed as ((a >>> (11 + STEP)) + 1) >>> 1, which gives the same result.
   // The anchor's leak term a enters that add as 2a + 1, so the anchor tap costs no adder of its own.
   logic signed [15:0] anchor_term;
@@ -244,48 +255,26 @@ module hic_lane (
   logic signed [28:0] scaled_im;
   logic signed [17:0] rounded_re;
   logic signed [17:0] rounded_im;
+  logic signed [17:0] update_re;
+  logic signed [17:0] update_im;
 
   always_comb begin
-    anchor_term = anchor_value & {16{correlation_anchor}};
+    anchor_term = anchor_value & {16{product_anchor}};
     rounding_re = {anchor_term, 1'b1};
-    scaled_re = correlation_re >>> (5'd11 + 5'(step));
-    scaled_im = correlation_im >>> (5'd11 + 5'(step));
+    scaled_re = product_re >>> (5'd11 + 5'(step));
+    scaled_im = product_im >>> (5'd11 + 5'(step));
     rounded_re = 18'((scaled_re + 29'(rounding_re)) >>> 1);
     rounded_im = 18'((scaled_im + 29'sd1) >>> 1);
   end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      update_operand_re <= '0;
-      update_operand_sum <= '0;
-      update_operand_difference <= '0;
-      update_operand_valid <= 1'b0;
-      update_operand_anchor <= 1'b0;
-      correlation_re <= '0;
-      correlation_im <= '0;
-      correlation_valid <= 1'b0;
-      correlation_anchor <= 1'b0;
       update_re <= '0;
       update_im <= '0;
     end else begin
-      update_operand_valid <= |update_select;
-      update_operand_anchor <= |(update_select & anchor_select);
-      if (|update_select) begin
-        update_operand_re <= update_x_re;
-        update_operand_sum <= 13'(update_x_re) + 13'(update_x_im);
-        update_operand_difference <= 13'(update_x_re) - 13'(update_x_im);
-      end
-
-      correlation_valid <= update_operand_valid;
-      correlation_anchor <= update_operand_anchor;
-      if (update_operand_valid) begin
-        correlation_re <= 29'(update_common - update_real_part);
-        correlation_im <= 29'(update_common - update_imaginary_part);
-      end
-
       // The update register holds zero outside the update pass, so that the loop result is zero for the
       // restart clear. It carries the spike value into the loop for the restart's second cycle.
-      if (correlation_valid) begin
+      if (product_valid && product_update) begin
         update_re <= rounded_re;
         update_im <= rounded_im;
       end else if (restart_clear && (|spike_select)) begin
@@ -312,14 +301,14 @@ module hic_lane (
     leak_re = '0;
     leak_im = '0;
     for (int s = 1; s < 16; s++) begin
-      shifted_re = read_re >>> s;
-      shifted_im = read_im >>> s;
+      shifted_re = loop_read_re >>> s;
+      shifted_im = loop_read_im >>> s;
       leak_re = leak_re | (shifted_re & {16{leak_select[s]}});
       leak_im = leak_im | (shifted_im & {16{leak_select[s]}});
     end
 
-    total_re = 19'(read_re) - 19'(leak_re) + 19'(update_re);
-    total_im = 19'(read_im) - 19'(leak_im) + 19'(update_im);
+    total_re = 19'(loop_read_re) - 19'(leak_re) + 19'(update_re);
+    total_im = 19'(loop_read_im) - 19'(leak_im) + 19'(update_im);
 
     if (total_re > 19'sd32767) begin
       result_re = 16'sh7fff;

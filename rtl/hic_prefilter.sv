@@ -18,7 +18,9 @@ module hic_prefilter #(
 
   localparam int CENTRE = (TAPS - 1) / 2;
   localparam int PAIR_WIDTH = 13;
-  localparam int COEFFICIENT_WIDTH = 16;
+  // The largest coefficient is 4,906, so the table is carried in 14 bits from the ROM on. The generator
+  // knows nothing of this width, so an assertion below checks every coefficient as it is read.
+  localparam int COEFFICIENT_WIDTH = 14;
   localparam int PRODUCT_WIDTH = PAIR_WIDTH + COEFFICIENT_WIDTH;
 
   // Every one of the TAPS terms lies within 2**26 in magnitude, so with the rounding constant the total needs
@@ -94,39 +96,52 @@ module hic_prefilter #(
   end
 
   // pair read
-  // The early side reads entries 0 .. CENTRE and the late side entries TAPS-1 .. CENTRE, each through its own
-  // mux of CENTRE+1 inputs. The late side is zero at the centre tap.
-  logic signed [11:0] early_re_choice [CENTRE + 1];
-  logic signed [11:0] early_im_choice [CENTRE + 1];
-  logic signed [11:0] late_re_choice [CENTRE + 1];
-  logic signed [11:0] late_im_choice [CENTRE + 1];
-
-  always_comb begin
-    for (int k = 0; k <= CENTRE; k++) begin
-      early_re_choice[k] = line_re[k];
-      early_im_choice[k] = line_im[k];
-      late_re_choice[k] = line_re[TAPS - 1 - k];
-      late_im_choice[k] = line_im[TAPS - 1 - k];
-    end
-  end
-
+  // A one-hot select walks from entry 0 to the centre along with index and picks early entry k and late entry
+  // TAPS-1-k together. Each side is an AND-OR over its entries, which takes fewer cells than a mux tree on
+  // the binary index and keeps the index bits off the wide fanout. The late side is zero at the centre tap.
+  logic [CENTRE:0]         select;
   logic [FILL_WIDTH-1:0]   late_index;
   logic                    early_live;
   logic                    late_live;
+  logic [CENTRE:0]         early_select;
+  logic [CENTRE:0]         late_select;
   logic signed [11:0]      early_re;
   logic signed [11:0]      early_im;
   logic signed [11:0]      late_re;
   logic signed [11:0]      late_im;
 
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      select <= '0;
+    end else begin
+      if (in_valid) begin
+        select <= (CENTRE + 1)'(1);
+      end else if (running) begin
+        select <= select << 1;
+      end
+    end
+  end
+
   assign late_index = FILL_WIDTH'(TAPS - 1) - FILL_WIDTH'(index);
   assign early_live = (FILL_WIDTH'(index) < fill);
   assign late_live = !index_last && (late_index < fill);
-  assign early_re = early_live ? early_re_choice[index] : 12'sd0;
-  assign early_im = early_live ? early_im_choice[index] : 12'sd0;
-  assign late_re = late_live ? late_re_choice[index] : 12'sd0;
-  assign late_im = late_live ? late_im_choice[index] : 12'sd0;
+  assign early_select = select & {(CENTRE + 1){early_live}};
+  assign late_select = select & {(CENTRE + 1){late_live}};
 
-  logic signed [COEFFICIENT_WIDTH-1:0] coefficient_read;
+  always_comb begin
+    early_re = '0;
+    early_im = '0;
+    late_re = '0;
+    late_im = '0;
+    for (int k = 0; k <= CENTRE; k++) begin
+      early_re = early_re | (line_re[k] & {12{early_select[k]}});
+      early_im = early_im | (line_im[k] & {12{early_select[k]}});
+      late_re = late_re | (line_re[TAPS - 1 - k] & {12{late_select[k]}});
+      late_im = late_im | (line_im[TAPS - 1 - k] & {12{late_select[k]}});
+    end
+  end
+
+  logic signed [15:0] coefficient_read;
 
   hic_prefilter_coefficients u_coefficients (
     .index       (6'(index)),
@@ -153,7 +168,7 @@ module hic_prefilter #(
     if (running) begin
       pair_re <= PAIR_WIDTH'(early_re) + PAIR_WIDTH'(late_re);
       pair_im <= PAIR_WIDTH'(early_im) + PAIR_WIDTH'(late_im);
-      coefficient <= coefficient_read;
+      coefficient <= coefficient_read[COEFFICIENT_WIDTH-1:0];
     end
 
     if (pair_valid) begin
@@ -225,6 +240,12 @@ module hic_prefilter #(
   always_ff @(posedge clk) begin
     if (reset_n && in_valid) begin
       assert (!running || index_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && running) begin
+      assert (coefficient_read[15:COEFFICIENT_WIDTH-1] == {(17 - COEFFICIENT_WIDTH){coefficient_read[15]}});
     end
   end
 

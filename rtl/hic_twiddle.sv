@@ -1,7 +1,10 @@
-// Twiddle W(r) = (c, s) from the quarter-wave table, as radix-4 Booth digits, two cycles after the index
+// Twiddle W(r) = (c, s) from the quarter-wave table, as radix-4 Booth digits, two cycles after the index, or
+// the canceller's estimate word M while it uses the butterfly
 module hic_twiddle (
   input  logic        clk,
   input  logic [9:0]  index,
+  input  logic        product_mode,
+  input  logic [31:0] factor,
   output logic [23:0] cosine_digits,
   output logic [23:0] sine_digits
 );
@@ -14,6 +17,17 @@ module hic_twiddle (
       booth_digits[3 * i] = bits[2 * i + 1] ^ bits[2 * i];
       booth_digits[3 * i + 1] = (bits[2 * i + 2] & ~bits[2 * i + 1] & ~bits[2 * i]) | (~bits[2 * i + 2] & bits[2 * i + 1] & bits[2 * i]);
       booth_digits[3 * i + 2] = bits[2 * i + 2] ^ negate;
+    end
+  endfunction
+
+  // eight digits of a two's complement word
+  function automatic logic [23:0] signed_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    bits = {value, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      signed_digits[3 * i] = bits[2 * i + 1] ^ bits[2 * i];
+      signed_digits[3 * i + 1] = (bits[2 * i + 2] & ~bits[2 * i + 1] & ~bits[2 * i]) | (~bits[2 * i + 2] & bits[2 * i + 1] & bits[2 * i]);
+      signed_digits[3 * i + 2] = bits[2 * i + 2];
     end
   endfunction
 
@@ -61,9 +75,15 @@ module hic_twiddle (
     sine_magnitude = upper_eighth_reg ? table_cosine : table_sine;
   end
 
+  // The butterfly subtracts D.im * s in its real part, so M.im goes in as s unchanged.
   always_ff @(posedge clk) begin
-    cosine_digits <= booth_digits(cosine_magnitude, second_quarter_reg);
-    sine_digits <= booth_digits(sine_magnitude, 1'b1);
+    if (product_mode) begin
+      cosine_digits <= signed_digits(factor[15:0]);
+      sine_digits <= signed_digits(factor[31:16]);
+    end else begin
+      cosine_digits <= booth_digits(cosine_magnitude, second_quarter_reg);
+      sine_digits <= booth_digits(sine_magnitude, 1'b1);
+    end
   end
 
 endmodule
