@@ -126,8 +126,9 @@ module hic_sequencer #(
   assign cancel_finishing = state == CANCEL && canceller_done;
   assign start_window = state == IDLE && window_record.valid && window_record.complete && !window_record.started;
 
-  // A stale ring_first can reach a record opened in the same slot, so its tap job also waits out the 32 cycles
-  // in which the front writes its snapshot.
+  // A stale ring_first can reach a record opened in the same slot, so its tap job also waits until open_age
+  // reaches 32. At LANES = 3 the front writes its last snapshot word in slot cycle 35, the cycle in which such a
+  // job's loader first tries to read, and the snapshot's write priority puts that read behind the write.
   assign start_tap = state == IDLE && !window_record.valid && tap_record[0].valid && tap_record[0].first_done
                      && !tap_record[0].started && (tap_record[1].valid || open_age[5]);
 

@@ -194,4 +194,35 @@ module hic_snapshot #(
   assign tap_a = (tag_valid[2] && tag_present[2] && !tag_on_b[2]) ? tap_value : '0;
   assign tap_b = (tag_valid[2] && tag_present[2] && tag_on_b[2]) ? tap_value : '0;
 
+  // The tap job reads no word of its half before the strobe slot has written it. At LANES = 3 the slot's last
+  // write meets the loader's first possible read, and only the write's priority on the port keeps them in
+  // order. A dropped symbol's job that runs on is not checked, since a new symbol may take its half.
+  logic [63:0] word_written;
+  logic        job_owns_half;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word_written <= '0;
+      job_owns_half <= 1'b0;
+    end else begin
+      if (symbol_open) begin
+        word_written[{snapshot_half, 5'd0} +: 32] <= '0;
+      end
+      if (snapshot_write) begin
+        word_written[snapshot_address] <= 1'b1;
+      end
+      if (tap_start) begin
+        job_owns_half <= 1'b1;
+      end else if (release_halves[half]) begin
+        job_owns_half <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && issue && present && job_owns_half) begin
+      assert (word_written[{half, tap_word}]);
+    end
+  end
+
 endmodule
