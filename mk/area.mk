@@ -33,8 +33,9 @@ area-bench-%:
 	cd $(AREA_WORK)/$*/bench_source && signoff run signoff/hic.toml --only design,bench --out $(AREA_WORK)/$*/bench
 
 # logic cells of the largest units by function
-# The split synthesis always runs again in a work folder of its own, since the flow's rule for it does not
-# depend on the script. The unit column is read from make count at one lane.
+# The split is the flow's synthesis with HIC_SYNTH_FUNCTIONS set. It always runs again in a work folder of its
+# own, since the flow's rule for the netlist does not depend on the option. The unit column is read from make
+# count at one lane.
 FUNCTION_WORK = $(CURDIR)/build/functions
 FUNCTION_STAT = $(FUNCTION_WORK)/reports/ihp-sg13g2/hic/base/synth_stat.json
 
@@ -43,7 +44,7 @@ count-functions:
 	@mkdir -p $(FUNCTION_WORK)
 	rm -f $(FUNCTION_WORK)/results/ihp-sg13g2/hic/base/1_2_yosys.v $(FUNCTION_STAT)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(FUNCTION_WORK) LANES=1 SYNTH_HIERARCHICAL=1 SYNTH_SCRIPT=$(CURDIR)/scripts/function_count.tcl \
+	  WORK_HOME=$(FUNCTION_WORK) LANES=1 SYNTH_HIERARCHICAL=1 HIC_SYNTH_FUNCTIONS=1 \
 	  $(FUNCTION_WORK)/results/ihp-sg13g2/hic/base/1_2_yosys.v
 	python3 scripts/function_count.py --split $(FUNCTION_STAT) \
 	  --units $(COUNT_WORK)/lanes1/reports/ihp-sg13g2/hic/base/synth_stat.json

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Logic cells of the largest units by function, from the synthesis of scripts/function_count.tcl."""
+"""Logic cells of the largest units by function, from the flow's synthesis with HIC_SYNTH_FUNCTIONS=1."""
 import argparse
 import json
 import os
@@ -91,7 +91,7 @@ def walk(modules):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--split", required=True, help="synth_stat.json of scripts/function_count.tcl")
+    parser.add_argument("--split", required=True, help="synth_stat.json of the synthesis split by function")
     parser.add_argument("--units", required=True, help="synth_stat.json of make count at LANES = 1")
     arguments = parser.parse_args()
 
