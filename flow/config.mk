@@ -47,11 +47,11 @@ export HIC_CLOCK_GATE = sg13g2_slgcp_1
 export HIC_CLOCK_GATE_MIN_FLOPS = 4
 
 # floorplan
-# Outline 2,581.92 x 1,844.64 um (1.4:1), fixed at RTL freeze from the area measured in the run signoff_first
-# at 52% utilization (scripts/derive_outline.py, doc/floorplan.rst): 5,337 sites by 482 rows of core, 10.08 um
-# (21 sites) inside the die on the sides and 11.34 um (three rows) at the top and bottom.
-export DIE_AREA = 0 0 2581.92 1844.64
-export CORE_AREA = 10.08 11.34 2571.84 1833.30
+# Outline 2,529.12 x 1,806.84 um (1.4:1), fixed at RTL freeze 2.0 from the area measured at the end of the flow
+# in the run area_recovery_set at 52% utilization (scripts/derive_outline.py, doc/floorplan.rst): 5,227 sites by
+# 472 rows of core, 10.08 um (21 sites) inside the die on the sides and 11.34 um (three rows) at the top and bottom.
+export DIE_AREA = 0 0 2529.12 1806.84
+export CORE_AREA = 10.08 11.34 2519.04 1795.50
 export MAKE_TRACKS = $(HIC_ROOT)/flow/tracks.tcl
 export PRE_FLOORPLAN_TCL = $(HIC_ROOT)/flow/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(HIC_ROOT)/flow/scan_replace.tcl
@@ -64,10 +64,18 @@ export MAX_ROUTING_LAYER = TopMetal1
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HIC_ROOT)/flow/scan_stitch.tcl
+# Each SRAM data output drives a capture flop, which global placement pulls towards its readers. The flops go
+# back to their pins before the resizer (flow/capture.tcl).
+export POST_GLOBAL_PLACE_TCL = $(HIC_ROOT)/flow/capture.tcl
 # Spare cells and the REVISION ties are placed by the plan (doc/floorplan.rst) and fixed once the chains are
 # stitched, so that they join no chain and global placement flows around them.
 export PRE_GLOBAL_PLACE_TCL = $(HIC_ROOT)/flow/spares.tcl
 export HIC_SPARE_PLAN = $(HIC_ROOT)/flow/spare_plan.csv
+# Nearby tie loads share one tie, placed before the resizer runs. A tie drives at most eight loads (the
+# Liberty's fanout limit), each within 30 um of it (doc/floorplan.rst).
+export PRE_RESIZE_TCL = $(HIC_ROOT)/flow/ties.tcl
+export HIC_TIE_FANOUT = 8
+export HIC_TIE_DISTANCE = 30
 export POST_DETAIL_PLACE_TCL = $(HIC_ROOT)/flow/supplies.tcl
 export PRE_IO_PLACEMENT_TCL = $(HIC_ROOT)/flow/pins.tcl
 

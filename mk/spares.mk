@@ -15,7 +15,8 @@ OWN_CHECKS_FAILS += check-spares-fails
 
 .PHONY: spare-plan check-spares check-spares-fails
 
-# The source is a placed database, release 1.0's for the committed plan.
+# The source is a placed database. The committed plan comes from global placement in release 2.0's outline
+# without spares (3_3_place_gp.odb, run with an empty plan), so that the clusters follow 2.0's logic.
 spare-plan:
 	@if [ -z "$(SPARE_PLAN_ODB)" ]; then echo "spare-plan: name the placed database as SPARE_PLAN_ODB"; exit 1; fi
 	openroad -python -no_splash -exit scripts/spare_plan.py --odb $(SPARE_PLAN_ODB) \
