@@ -7,35 +7,14 @@ set_dont_use $::env(HIC_DONT_USE_CELLS)
 source [file join [file dirname [info script]] global_route.tcl]
 
 # extraction
-# extract_parasitics rewrites the wires that it measures and drops the router's minimum-area patches, so the
-# routed database is extracted by a session of its own. Sign-off times the slow corner with 12% more wire
-# capacitance and the fast corner with 12% less, and the copies read here do the same.
-proc extract_routed { odb tag } {
-  set spef $::env(RESULTS_DIR)/6_eco_$tag.spef
-  set script $::env(OBJECTS_DIR)/eco_extract.tcl
-  set output [open $script w]
-  puts $output "read_db $odb"
-  puts $output "define_process_corner -ext_model_index 0 X"
-  puts $output "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $output "write_spef $spef"
-  close $output
-  exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+source [file join [file dirname [info script]] extract.tcl]
 
-  set input [open $spef r]
-  set text [read $input]
-  close $input
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set output [open $::env(RESULTS_DIR)/6_eco_${tag}_$corner.spef w]
-    puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-    close $output
-  }
-  read_extracted $tag
+proc extract_routed { odb tag } {
+  extract_corners $odb $::env(RESULTS_DIR)/6_eco_$tag
 }
 
 proc read_extracted { tag } {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_${tag}_$corner.spef
-  }
+  read_corners $::env(RESULTS_DIR)/6_eco_$tag
 }
 
 proc report_routed {} {

@@ -580,27 +580,8 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(HIC_ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # timing after extraction
-# extract_parasitics rewrites the wires that it measures, so the routed database is extracted by a session of
-# its own, and the slow and fast copies scale the capacitance as sign-off does.
-set spef $::env(RESULTS_DIR)/6_eco.spef
-set script $::env(OBJECTS_DIR)/6_eco_extract.tcl
-set output [open $script w]
-puts $output "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
-puts $output "define_process_corner -ext_model_index 0 X"
-puts $output "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $output "write_spef $spef"
-close $output
-exec $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
-
-set input [open $spef r]
-set text [read $input]
-close $input
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set output [open $::env(RESULTS_DIR)/6_eco_$corner.spef w]
-  puts -nonewline $output [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
-  close $output
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_$corner.spef
-}
+source [file join [file dirname [info script]] extract.tcl]
+extract_corners $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco
 report_slack "After, on the ECO's own extraction"
 
 foreach {name net} $changed {
