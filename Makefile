@@ -92,6 +92,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k bench-lanes || status=1; \
 	$(MAKE) --no-print-directory -j 4 views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	for eco in $(ECOS); do \
@@ -105,6 +106,29 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# testbench at LANES = 2 and 3
+# The testbench takes LANES from its cases and cannot set a parameter of the design, so each LANES value gets a
+# copy of the sources in which only the default of hic's LANES differs, with the model's cases for it in the
+# copy's tests/cases/. Sign-off builds and runs the testbench there as it does on the checkout. The copy has no
+# pending list, so that a failed run ends the target instead of leaving the verdict open.
+BENCH_LANES = 2 3
+BENCH_LANES_WORK ?= build/lanes
+BENCH_LANES_THREADS ?= 4
+
+.PHONY: bench-lanes $(addprefix bench-lanes-,$(BENCH_LANES))
+bench-lanes: $(addprefix bench-lanes-,$(BENCH_LANES))
+
+$(addprefix bench-lanes-,$(BENCH_LANES)): bench-lanes-%:
+	rm -rf $(BENCH_LANES_WORK)/lanes$*
+	mkdir -p $(BENCH_LANES_WORK)/lanes$*/source/tests
+	cp -r design.json rtl tb model doc constraints flow signoff $(BENCH_LANES_WORK)/lanes$*/source/
+	sed -i 's/^  parameter int LANES = 1$$/  parameter int LANES = $*/' $(BENCH_LANES_WORK)/lanes$*/source/rtl/hic.sv
+	grep -q '^  parameter int LANES = $*$$' $(BENCH_LANES_WORK)/lanes$*/source/rtl/hic.sv
+	rm -f $(BENCH_LANES_WORK)/lanes$*/source/signoff/pending
+	python3 model/make_cases.py --lanes $* --output $(BENCH_LANES_WORK)/lanes$*/source/tests/cases
+	cd $(BENCH_LANES_WORK)/lanes$*/source && signoff run signoff/hic.toml --only design,bench \
+	  -j $(BENCH_LANES_THREADS) --out $(abspath $(BENCH_LANES_WORK))/lanes$*/bench
 
 # netlist simulations: scan shift and four-state reset
 SIM_WORK ?= build/sim
