@@ -8,7 +8,10 @@ changed. A second reading of the plan found C1 to C4, and the model's first supp
 prefilter that fixes C5 changed the architecture, so it was reviewed the same way, by a reviewer with no part in
 it given only the statement of work and the specification, who found C6 to C9. The clock structure that replaced
 the stock tree was reviewed the same way before its first full run, by a reviewer given only the statement of
-work and the clocking section of the floorplan, who found K1 to K9.
+work and the clocking section of the floorplan, who found K1 to K9. Release 2.0's area recovery changed the
+architecture again and was reviewed the same way, by a reviewer with no part in it given the statement of work,
+the plan, the area record of release 1.1 with its trial patches, and the RTL and scripts that they touch, who
+found A1 to A4.
 
 The status gives what the test or run in the row showed at the last landing, and open where it does not exist
 yet or has not passed.
@@ -259,3 +262,46 @@ yet or has not passed.
        flop's asynchronous reset, which acts with the gate off.
      - ``make idle-power``, ``make four-state``
      - idle 2.10 mW against 17.80 mW, 11.8%; four-state passes (run ``signoff_final``)
+   * - A1
+     - Release 2.0 sets MAJOR 2 and MINOR 0 and moves the REVISION plusargs of ``design.json`` to 2, 0 and 0.
+       The change patch of the metal ECO ``revision_metal1`` removes lines that read ``+revision_major=1
+       +revision_minor=1`` and needs ``MINOR = 8'd1`` as context, so both hunks fail, the ECO is never built
+       and ``make signoff`` fails. Forcing the RTL hunk would leave a bench that expects 1.1.1 against a 2.0.1
+       layout.
+     - high
+     - The change patch is made again against 2.0 (METAL 0 to 1 under MAJOR 2 and MINOR 0, plusargs 2, 0 and
+       1), and its change file is pointed at the new netlist's names.
+     - ``make eco-synth eco eco-signoff ECO=eco/revision_metal1`` on the 2.0 layout inside ``make signoff``
+       (run ``signoff_2_0``): SIGNOFF PASS with the frozen base layers, the bench reading REVISION 0x020001
+     - open, the patch applies to the 2.0 sources
+   * - A2
+     - The three-multiplier butterfly was held in reserve, to be taken if stage 1 kept 0.5 ns. Its patch has no
+       exact mode, so over the shared multiplier it either fails to apply or drops the canceller's exact
+       products and every bin is wrong. Done properly it needs a ninth Booth row and two adders for the
+       canceller's 17-bit sums, which saves 75 cells less than sharing alone, costs about 0.6 ns of stage 1
+       and adds 79 flops.
+     - high
+     - The reserve is removed. The three-multiplier butterfly is not taken together with the shared multiplier.
+     - none beyond the bench and timing of the set itself, and the area record's table of candidates keeps the
+       reason
+     - not taken, bench passes on the 2.0 RTL, timing open until run ``signoff_2_0``
+   * - A3
+     - At ``LANES = 3`` lane 2's snapshot words come from its loop reads, which now end in slot cycle 34, and
+       the write of word 23 falls in cycle 35, the first cycle in which the tap job may read. The write wins
+       the single port, so the data holds, but the margin is zero, the sequencer's comment still speaks of 32
+       cycles and no block-level run covers the case.
+     - medium
+     - The zero margin is stated in the specification (Snapshot memory), and the sequencer's comment follows
+       the new cycles.
+     - an assertion in the snapshot unit that the tap job never reads a word of its half before the strobe
+       slot has written it, the unchanged bench at ``LANES = 3`` on the model's three-lane cases (strobes
+       included), and a unit test in which the tap job's first read meets the strobe slot's last write
+     - open (run ``lanes_2_0``)
+   * - A4
+     - The slot table showed the lane multiplier idle in cycles 0 to 2. With slots back to back, cycle 0
+       carries tap 15's update term of the slot before, so a specification copied from it would state a free
+       cycle that does not exist.
+     - low
+     - Slot table corrected.
+     - the specification's slot table, checked against the RTL by the front unit test at ``LANES`` 1 to 3
+     - open (run ``lanes_2_0``)

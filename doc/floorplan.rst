@@ -348,6 +348,53 @@ spares in use instead of refusing them. ``make check-spares-fails`` runs the che
 ``tests/cases/spares_bad.tcl``, which moves one spare by ten sites and removes another, and passes only when
 the check names both.
 
+Tie cells
+---------
+
+Synthesis maps every constant input to a tie cell, and the tie repair of the floorplan step gives each load a tie
+of its own. Most of these loads are the ``RESET_B`` pins of registers without a reset (every scan flop of the kit
+has one) and the BIST, bit mask and delay pins of the SRAMs. ``flow/ties.tcl`` lets nearby loads share a tie. It
+runs after global placement, just ahead of the resizer (``PRE_RESIZE_TCL``), and takes each value in turn.
+Starting from the westmost load without a group, it adds the nearest free loads of the same value as long as all
+of them lie within reach of one point. One of the ties of the group moves to the nearest free row site there and
+becomes FIRM, the other loads join its net, and the ties left without loads are removed. We make the tie FIRM
+because the detailed placer would otherwise slide it anywhere inside the bounding box of its loads, which costs no
+wire length but can take it out of reach.
+
+A tie drives at most eight loads (``HIC_TIE_FANOUT``), each within 30 um of it (``HIC_TIE_DISTANCE``, Manhattan,
+from the centre of the tie to the pin). Eight is the fanout limit of the Liberty (``default_max_fanout``), which
+sign-off also applies. A tie output has no capacitance limit of its own, so the default of 300 fF holds. The worst
+net within both limits, eight 30 um wires at 0.173 fF/um and eight pins of at most 14 fF (the BIST address pins of
+the two-port SRAM), comes to about 154 fF, so the resizer never buffers a tie net. Every input still reaches a tie
+output, never a supply rail, and over a short wire on the lower metals.
+
+The script stops with an error if any tie other than the dont_touch ones breaks either limit. The spare clusters'
+ties and the REVISION pairs are dont_touch, so they are neither regrouped nor checked. Every spare input stays on
+its own tie and every REVISION bit keeps its tie with the twin beside it, so a metal-only ECO works as before. The
+ties that the clock structure adds for its always enabled gates come later in the flow.
+
+Run ``ties_trial`` took the trial layout of the area record (release 2.0 RTL in release 1.1's outline) through
+the resizer and detailed placement with and without the script:
+
+=========================================  ===============  ===============
+Figure                                     Without          With
+=========================================  ===============  ===============
+``sg13g2_tiehi``                           3,245            520
+``sg13g2_tielo``                           1,471            465
+tie cell area                              34,227 um2       7,149 um2
+standard-cell area, detailed placement     761,654 um2      734,576 um2
+largest fanout of a tie                    1                8
+farthest load, detailed placement          36.3 um          43.6 um
+worst setup slack at slow, placement       +0.347 ns        +0.340 ns
+=========================================  ===============  ===============
+
+The counts include 344 ties that stay as they are (296 in the spare clusters, the 24 REVISION ties and their 24
+twins). The 4,372 regrouped loads are 2,857 register resets, 1,512 SRAM pins and three register data inputs, and
+they now share 641 ties, which saves 27,078 um2 (3.6% of the standard-cell area). The resizer added the same 156
+buffers in both runs. When the script ends every load lies within 30 um of its tie. Detailed placement then moves
+the registers by a few microns, and 57 of the 641 ties ended with a load beyond 30 um, the farthest at 43.6 um.
+The largest tie net reads 83 fF at slow on the placement estimate (19 fF without the script), far below the limit.
+
 Checks
 ------
 

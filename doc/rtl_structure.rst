@@ -48,6 +48,37 @@ Ring writes come in sample order, at most one every 32 cycles, and at most two s
 of their slot and their ring write. The back holds the ring write pointer (the sample count modulo 3,072). A
 symbol's tap job may start once its ``ring_first`` write is done, which is after all its snapshot writes.
 
+Equalizer slot inside the front
+-------------------------------
+
+``hic_equalizer`` counts the 32 cycles of a slot and holds the lanes, the lane sum and ``y``. Each ``hic_lane``
+has one complex multiplier of three real products. It takes the filter product of tap ``k`` in cycle ``k + 1``
+and the update term of tap ``k`` in cycle ``17 + k``, and ``y(n)`` is registered in cycle 18. The loop of tap
+``k`` (read, leak, add, saturation and write-back) runs in cycle ``19 + k`` through a read mux of its own,
+selected by the one-hot write select. The loops of taps 13 to 15 therefore fall in cycles 0 to 2 of the next
+slot, while that slot's filter pass reads the low taps through the filter's read mux.
+
+The equalizer copies STEP and the anchor term in cycle 15, and each lane takes its LEAK select when its first
+update term leaves the multiplier. A copy at the slot start would be overwritten by the next slot's set, which
+can arrive in cycle 31, before the last update terms are rounded and the last loops have run. ``slot_free`` rises in cycle 30, so back-to-back slots are
+32 cycles apart, while ``slot_active`` stays high through cycle 34, when the last loop is done. The front's
+root clock gate and a restart wait for ``slot_active``.
+
+Snapshot words 0 to 15 come from the filter operands of lanes 0 and 1 and are written in cycles 2 to 17. At
+``LANES = 3`` lane 2's taps are paired from its loop reads into words 16 to 23, written in the odd cycles from
+21 to 35. The write of word 23 can meet the tap job's first read, and the snapshot unit lets the write win. A
+filter-pass write of the next slot wins over a loop write in the same cycle, which can only happen when that
+slot's strobe has dropped the symbol.
+
+Prefilter
+---------
+
+``hic_prefilter`` sits in ``hic_front`` ahead of the equalizer. In the 24 cycles after a sample enters, it reads
+delay-line entries ``k`` and ``46 - k`` with coefficient ``k``. A 24-bit one-hot select walks with the index,
+and each side is an AND-OR over its entries, which keeps the index bits off the wide fanout of a mux tree.
+``hic_prefilter_coefficients`` has a 16-bit output, and the prefilter keeps 14 bits of it, with an assertion on
+every read that the coefficient fits.
+
 Register file to units
 ----------------------
 
@@ -92,6 +123,11 @@ bin_value_b            out    32
 point_read             in     1       read one bin of the finished transform while the engine is idle
 point_bin              in     11      bin number ``k`` (the engine reads address ``bitrev11(k)``)
 point_data             out    32      the point, exactly three cycles after ``point_read``
+product_mode           in     1       the canceller runs: the butterfly forms exact products of the points read
+product_factor         in     32      estimate word ``M(k)`` as ``{im, re}``, sampled four cycles after
+                                      ``point_read``
+product_re             out    32      ``Q.re`` of the point, whole, seven cycles after ``point_read``
+product_im             out    32      ``Q.im``, in the same cycle
 =====================  =====  ======  ==========================================================================
 
 The engine accepts a load pair in every cycle in which ``load_valid`` is high, without backpressure, from the
@@ -99,3 +135,19 @@ cycle after ``job_start`` on (its clock gate opens one cycle late). ``job_start`
 ``job_busy`` is low, and ``point_read`` only while the engine is idle and not in a ``job_start`` cycle.
 Assertions in the engine flag both rules. Bin numbers on every port are natural, and the engine applies the bit
 reversal and the bank mapping itself.
+
+The canceller has no multiplier of its own and uses the butterfly's while ``product_mode`` is high. The
+sequencer starts a cancel after the host window's last write and the next job after the cancel, so the two
+never share a cycle. The point that ``point_read`` fetches enters stage 1 through the load register against a
+zero partner, ``hic_twiddle`` loads the Booth digits of ``product_factor`` in place of the table's (``M.re``
+as the cosine, ``M.im`` as the sine), and the butterfly's ``exact`` input leaves out the rounding half and lets
+both result registers take the whole 32-bit products. ``hic_back`` drives ``product_mode`` from
+``canceller_run`` and ``product_factor`` from the canceller's estimate register. The engine keeps its root
+clock gate open while ``product_mode`` is high, because a product in flight must not stop in the pipeline.
+
+``hic_canceller`` issues a bin every second cycle. The estimate word and the host point are read in the first
+cycle and the received word in the second. The real part of the product is used in the cycle it arrives and
+the imaginary part is held for the next, and the received word waits in a second register, because the next
+bin's word arrives before the product. The canceller's pipeline has nine stages and never stalls. A bin that
+reaches the end while the output buffer is full is dropped together with every bin behind it, and issue starts
+again from that bin.
