@@ -171,6 +171,7 @@ module hic_input (
     logic        filtered;
     logic        earlier_set;
     logic        opens;
+    logic        dropped;
     logic        member;
     logic        last;
     logic [11:0] sample_re;
@@ -190,6 +191,25 @@ module hic_input (
   assign queue_needs_previous = (queue[0].valid && queue[0].earlier_set)
                                 || (queue[1].valid && queue[1].earlier_set);
 
+  // drops on their way to the back
+  // A strobe drops the open symbol, whose open may not have reached the back yet when the strobe sample is
+  // taken. The drop then travels with that open, in the queue or the slot registers, and reaches the back in
+  // the cycle after it, because the back applies a drop ahead of an open. The dropped symbol's open is the
+  // newest one on its way.
+  logic drop_taken;
+  logic drop_in_queue1;
+  logic drop_in_queue0;
+  logic drop_in_slot;
+  logic drop_direct;
+  logic slot_dropped;
+  logic open_dropped;
+
+  assign drop_taken = take && held_strobe && symbol_is_open;
+  assign drop_in_queue1 = drop_taken && queue[1].valid && queue[1].opens;
+  assign drop_in_queue0 = drop_taken && !drop_in_queue1 && queue[0].valid && queue[0].opens;
+  assign drop_in_slot = drop_taken && !drop_in_queue1 && !drop_in_queue0 && slot_start && slot_opens;
+  assign drop_direct = drop_taken && !drop_in_queue1 && !drop_in_queue0 && !(slot_start && slot_opens);
+
   always_comb begin
     arrival = '0;
     arrival.valid = 1'b1;
@@ -208,6 +228,13 @@ module hic_input (
 
     if (take && held_strobe) begin
       queue_next[0].earlier_set = queue_next[0].valid;
+    end
+
+    if (drop_in_queue1) begin
+      queue_next[start ? 0 : 1].dropped = 1'b1;
+    end
+    if (drop_in_queue0 && !start) begin
+      queue_next[0].dropped = 1'b1;
     end
 
     if (filtered_valid) begin
@@ -240,6 +267,7 @@ module hic_input (
       queue[1] <= '0;
       queued <= '0;
       slot_opens <= 1'b0;
+      slot_dropped <= 1'b0;
       slot_member <= 1'b0;
       slot_last <= 1'b0;
       slot_sample_re <= '0;
@@ -258,6 +286,7 @@ module hic_input (
       queued <= queued + 2'(push) - 2'(start);
       if (start) begin
         slot_opens <= queue[0].opens;
+        slot_dropped <= queue[0].dropped || drop_in_queue0;
         slot_member <= queue[0].member;
         slot_last <= queue[0].last;
         slot_sample_re <= queue[0].sample_re;
@@ -287,10 +316,9 @@ module hic_input (
       dropped_count <= '0;
       symbol_drop <= 1'b0;
     end else begin
-      symbol_drop <= 1'b0;
+      symbol_drop <= drop_direct || (symbol_open && open_dropped);
       if (take) begin
         if (held_strobe && symbol_is_open) begin
-          symbol_drop <= 1'b1;
           dropped_count <= dropped_count + 16'd1;
         end
         if (!next_enable || arrival.last) begin
@@ -328,6 +356,7 @@ module hic_input (
       launch_wait <= '0;
       slot_start <= 1'b0;
       symbol_open <= 1'b0;
+      open_dropped <= 1'b0;
     end else begin
       initialized <= 1'b1;
       restart_clear <= restart_clear_next;
@@ -352,6 +381,7 @@ module hic_input (
 
       slot_start <= start;
       symbol_open <= slot_start && slot_opens;
+      open_dropped <= slot_start && slot_opens && (slot_dropped || drop_in_slot);
     end
   end
 
