@@ -17,6 +17,13 @@ its commit. One change has followed, for the idle power that the layout measured
 input queue and the sequencer's window and tap records load only when their next state differs, which is the
 same function with a clock gate that stays off between samples.
 
+Release 2.0 changes the RTL again to take back area on new base layers, and every bin and register stays
+bit-exact. Each lane runs its filter products and its update terms on one complex multiplier, the canceller's
+products run on the butterfly's multiplier, and the prefilter carries its coefficients in 14 bits. The area
+record of release 1.1 (``runs/area_1_1.rst``) measures each change. The cycles that they move are given with
+the slot schedule, the snapshot memory, the canceller and the latency table, and the coefficient width with the
+prefilter coefficients. The outline of release 2.0 is derived again from its own measured area.
+
 Notation
 --------
 
@@ -107,6 +114,11 @@ and computes these values. ``python3 tools/make_prefilter.py rtl/hic_prefilter_c
 the RTL module ``hic_prefilter_coefficients`` (``index`` 0 to 23 in, ``coefficient`` out), and the model takes
 its coefficients from the same script.
 
+The module's ``coefficient`` output is 16 bits wide, and the prefilter keeps 14 of them (-8,192 to 8,191, against
+the largest coefficient of 4,906). The script knows nothing of that width, so the prefilter asserts on every
+coefficient it reads that the value fits in 14 bits. A new design whose coefficients need more bits then fails
+every simulation instead of filtering with wrapped values.
+
 Equalizer
 ---------
 
@@ -128,11 +140,27 @@ A tap value of 16,384 is a gain of one. Samples before the first sample after a 
 Slot schedule and the tap loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is 32 cycles. In cycles 0 to 15 each lane multiplies tap ``k`` (its local index) with the matching
-delay-line entry for sample ``n``, in cycle ``k``. In cycles 16 to 31 each lane updates its tap ``k`` in cycle
-``16 + k`` for sample ``n-1``. So ``y(n)`` is computed with the taps after the updates of all samples up to
-``n-2``. A slot begins only when a sample is available, and the arithmetic depends only on the order of the
-samples, never on the gaps between them.
+A slot is 32 cycles, and each lane does all its products on one complex multiplier. In the filter pass the lane
+reads its tap ``k`` (the local index) and multiplies it with the matching delay-line entry for sample ``n``. In
+the update pass the same multiplier forms the update term of tap ``k`` for sample ``n-1``, and the tap loop
+then reads tap ``k``, updates it and writes it back. So ``y(n)`` is computed with the taps after the updates of
+all samples up to ``n-2``. The table gives the cycle of each step for tap ``k`` (0 to 15), counted from the
+first cycle of the slot.
+
+==============  =========================  ================  ==========================================
+Step            Resource                   Cycle of tap k    Slot cycles
+==============  =========================  ================  ==========================================
+filter read     tap file, filter read mux  ``k``             0 to 15
+filter product  lane multiplier            ``k + 1``         1 to 16
+update term     lane multiplier            ``17 + k``        17 to 31, and 0 of the next slot
+tap loop        tap file, loop read mux    ``19 + k``        19 to 31, and 0 to 2 of the next slot
+==============  =========================  ================  ==========================================
+
+The last update term and the last three tap loops of a slot fall into the next slot when slots run back to
+back, so the multiplier is then busy in every cycle. The tap loop has a read mux of its own, so it can run
+beside the next slot's first filter reads, and tap ``k`` of sample ``n-1`` is still written after slot ``n``
+has read it and before slot ``n+1`` does. A slot begins only when a sample is available, and the arithmetic
+depends only on the order of the samples, never on the gaps between them.
 
 The update of tap ``k`` for sample ``m = n-1`` is
 
@@ -364,9 +392,18 @@ sideband bin, in increasing bin number (356 .. 546, then 1,502 .. 1,692):
    out = (sat16(R.re - rnd(Q.re, sh)), sat16(R.im - rnd(Q.im, sh)))
 
 and the bin leaves as ``bin_i = out.re``, ``bin_q = out.im``, ``bin_index = k``. The derivation of the gain is
-given under Sizes and margins. Bins leave through a two-entry buffer and an output register that loads when
-``bin_ready`` is high or the register is empty. ``bin_ready`` enters that load enable directly, with no register
-of its own, so a bin is taken exactly once, in the cycle where ``bin_valid`` and ``bin_ready`` are both high.
+given under Sizes and margins.
+
+The canceller has no multiplier of its own. The engine runs no job while the canceller runs, so its butterfly
+forms ``Q`` in an exact mode: the host point ``S(k)`` enters as ``A`` against ``B = 0``, ``M(k)`` takes the
+place of ``W(r)``, the rounding half is left out and both components of ``P`` return whole. They fit in 32
+bits, because each component of ``M`` is at most 32,767 in magnitude and ``2 * 32,767 * 32,768`` is below
+2\ :sup:`31`. A product is ready two cycles later than from the multiplier that the canceller had before
+release 2.0, and the cancel step of Schedule and latency includes those two cycles.
+
+Bins leave through a two-entry buffer and an output register that loads when ``bin_ready`` is high or the
+register is empty. ``bin_ready`` enters that load enable directly, with no register of its own, so a bin is
+taken exactly once, in the cycle where ``bin_valid`` and ``bin_ready`` are both high.
 
 Spectrum memory
 ~~~~~~~~~~~~~~~
@@ -389,12 +426,13 @@ The 64 by 64 snapshot memory has two halves of 32 words. In the slot of a sample
 taps as read in the filter pass are written into the half that the symbol owns: word ``k`` (0 to 15) holds lane
 0's tap ``k`` in bits 31:0 and lane 1's tap ``k`` in bits 63:32 (zero at ``LANES = 1``), each as ``{im, re}``.
 At ``LANES = 3``, lane 2's taps ``2i`` and ``2i+1`` go to word ``16 + i`` (bits 31:0 and 63:32), taken from the
-reads of the update pass, which return the same values. A symbol owns its half from its strobe until its tap
+reads of the tap loops, which return the same values. A symbol owns its half from its strobe until its tap
 job has read it. A strobe sample does not start its slot while neither half is free, and the held sample then
 keeps ``sample_ready`` low. A dropped symbol frees its half, and its tap job is skipped if it has not started. A
 write into the snapshot wins over a read by the tap job in the same cycle, and the read is repeated in the
-next cycle. A tap job that has already started when its symbol is dropped runs to its end, and the next
-symbol's tap job replaces its estimate.
+next cycle. At ``LANES = 3`` this rule is met with no margin, because the write of word 23 falls in cycle 35 of
+the strobe sample's slot, the first cycle in which the tap job may read. A tap job that has already started when
+its symbol is dropped runs to its end, and the next symbol's tap job replaces its estimate.
 
 Schedule and latency
 --------------------
@@ -408,7 +446,7 @@ Step after the last sample (full rate)                                   Cycles
 prefilter, then the last remodulated sample reaches the ring             96
 received window: load and stage 1, stages 2 to 11, pipeline drains       11,440
 host window: the same                                                    11,440
-cancel: 382 bins, two spectrum reads each, pipeline                      784
+cancel: 382 bins, two spectrum reads each, butterfly pipeline            786
 ring writes that stall the loader (one in 32 cycles of the two loads)    64
 total                                                                    about 23,850
 =======================================================================  ============
@@ -443,7 +481,7 @@ Address  Name        Access  Reset     Fields
 0x24     SYMBOLS     RO      0         bits 15:0 symbols whose last bin has left, wrapping
 0x28     DROPPED     RO      0         bits 15:0 dropped symbols, wrapping
 0x2C     ID          RO      const     bits 7:0 LANES, bits 31:8 0x484943
-0x30     REVISION    RO      const     bits 7:0 METAL, bits 15:8 MINOR, bits 23:16 MAJOR (0x010100 in 1.1)
+0x30     REVISION    RO      const     bits 7:0 METAL, bits 15:8 MINOR, bits 23:16 MAJOR (0x020000 in 2.0)
 =======  ==========  ======  ========  ==================================================================
 
 Reserved bits read as zero and ignore writes. Registers read back their pending value. An access to any other
@@ -451,7 +489,7 @@ address, an access with ``apb_addr[1:0]`` not zero, a write to a read-only regis
 ``SPIKE_VALUE = 0`` or ``SPIKE_INDEX >= L``, and any access while the core is in reset end with ``apb_slverr``
 and have no effect. SPIKE_INDEX resets to ``L / 2`` (the table shows ``LANES = 1``) and SPIKE_VALUE to 30,720.
 
-REVISION names the layout. MAJOR and MINOR are the release (1.1 reads 0x010100), and METAL counts the
+REVISION names the layout. MAJOR and MINOR are the release (2.0 reads 0x020000), and METAL counts the
 metal-only revisions made on that release's base layers. Every REVISION bit is driven by a tie cell of its own
 with a tie cell of the other value beside it, so a new METAL value is a change in metal only.
 
@@ -555,8 +593,11 @@ to 42,594 logic cells at ``LANES = 1``, flat and without the buffers that ABC ad
 ``runs/unit_count.rst``). Of the 11,594 cells over the plan, the lane accounts for 3,975 (12,975 against the
 9,000 of the first estimate) and the host-band prefilter, which the first estimate did not have, for 6,307. The
 other 1,312 are spread over the units. One lane is the count nearest the plan, and every size, outline and power
-figure of the block is for it. Sign-off counts the synthesized netlist with its ABC buffers, about one for each
-logic cell, against a bar of 1.5 times the locked 62,000 cells.
+figure of the block is for it. Release 2.0 takes the flat count down to 37,766 logic cells (the area record's
+synthesis of the same changes), which is still 22% over the plan. Its synthesis also maps the buffers that ABC
+adds back to plain connections, except on the REVISION tie nets, because the floorplan removed all of them
+before placement anyway. Sign-off counts the synthesized netlist against a bar of 1.5 times the locked 62,000
+cells, and that netlist holds 37,875 cells in place of release 1.1's 89,766.
 
 Canceller gain. A tap of 16,384 is a gain of one, so the equalizer's response is ``W = sum of w[k] *
 exp(-j*2*pi*f*k/2048) / 2**14``, and the tap job returns ``V = W * 2**(13 - n_h)`` after placing tap ``k`` at

@@ -140,6 +140,74 @@ Release 1.1's layout was at hand for the gate-level runs and our own, and every 
 run ``signoff_1_1``. The power runs cannot pass without the REVISION plusargs, so their pass also shows that
 the script took them from ``design.json``.
 
+Other lane counts, the snapshot margin and the slot table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is released with one lane, and sign-off runs the testbench at that size. ``make bench-lanes`` runs
+the same testbench at ``LANES`` 2 and 3 (``make bench-lanes-2`` and ``make bench-lanes-3`` alone), and
+``make signoff`` calls it after the sign-off run. The testbench cannot set a parameter of the design and takes
+LANES from its cases, so each target copies the sources into ``build/lanes/`` with only the default of
+``hic``'s ``LANES`` changed, has the model write the cases for that size into the copy's ``tests/cases/`` and
+runs sign-off there with ``--only design,bench``. Nothing in ``tb/`` changes. The copy has no pending list, so
+any failed run fails the target.
+
+Two unit tests follow the lane's shared multiplier (review findings A3 and A4). At ``LANES = 3`` lane 2's
+snapshot words come from the tap loop's reads, and the strobe slot writes the last of them (word 23) in slot
+cycle 35. A tap job that the sequencer starts as early as it can tries its first read in that same cycle, and
+only the write's priority on the single port puts the read behind it. The snapshot unit asserts that the tap
+job never reads a word of its half before the strobe slot has written it. ``tests/unit/run_tap_start.sh`` builds
+the front and the back together with SPIKE_INDEX 46, so that the job loads the taps of word 23 first, and sends
+strobes on two consecutive samples 33 cycles apart. The second symbol's record then takes the first symbol's
+ring_first within its own slot, and its tap job starts at the earliest cycle. The test requires the first read
+to meet the last write and every loaded tap to equal the word written, then repeats the run with every snapshot
+write a cycle late, which the assertion must stop.
+
+The front test reads the slot table of the specification (Slot schedule and the tap loop) through
+``tests/unit/slot_table.py``, which first checks that each row's slot cycles follow from its cycle of tap
+``k``. Every run of the front test then holds each lane's filter reads, multiplier operations and tap loops to
+that table, slot by slot, and counts that every slot had all of them.
+
+Results of run ``lanes_2_0``, at up to 4 threads:
+
+================================  =======  ===============================================================
+Command                           Time     Result
+================================  =======  ===============================================================
+``make bench-lanes``              50 s     design 14 of 14 and bench 16 of 16 at ``LANES`` 2 and 3,
+                                           ``symbol_cycles`` 69,120, ``latency_cycles`` 23,829 and 23,828
+``tests/unit/run_tap_start.sh``   10 s     last write in slot cycle 35, first read tried in 35 behind it
+                                           and issued in 36, 48 taps equal, late write caught
+``tests/unit/run_front.sh``       60 s     21 runs pass, with 6,580 slots of the workload case at each
+                                           ``LANES`` held to the table
+================================  =======  ===============================================================
+
+Each check was seen to fail on a bad input:
+
+==================================  ============================================================================
+Bad input                           Failing run
+==================================  ============================================================================
+lane 2's taps swapped in each word  ``make bench-lanes-3`` on a copy with the two taps of each of lane 2's
+                                    snapshot words swapped in ``hic_equalizer``: bench 7 of 16, nine runs fail
+                                    on their bins (``bin 328: index 1639 i 93 q -2, expected index 1639 i 93 q
+                                    -1``), and the target stops with an error. At ``LANES = 1`` the copy passes
+                                    16 of 16, since the swap is in lane 2 only.
+snapshot write a cycle late         ``run_tap_start.sh`` on a copy whose ``hic_front`` puts a register on its
+                                    snapshot outputs: ``Assertion failed in hic_tap_start_tb.u_back.u_snapshot``
+                                    in slot cycle 35.
+tap loop in cycle ``18 + k``        ``run_front.sh`` on a copy of the specification whose table gives that cycle
+                                    and slot cycles 18 to 31 and 0 to 1: all 21 runs fail, the first line being
+                                    ``lane 0: tap loop of tap 0 in slot cycle 19, the specification's table
+                                    gives 18``.
+update term to slot cycle 31 only   ``run_front.sh`` on a copy of the specification that leaves out cycle 0 of
+                                    the next slot, the error of review finding A4: it stops before the runs with
+                                    ``slot table: update term: cycle 17 + k of taps 0 to 15 does not give slot
+                                    cycles '17 to 31'``.
+==================================  ============================================================================
+
+Synthesis reads no assertion, and it removes the assertion's flags as logic that nothing reads. With and
+without them the design that synthesis reads in is the same apart from its internal numbering, and both
+netlists hold 5,896 flops and 129 clock gates (37,885 and 37,882 cells, which is ABC's order at work). Lint at
+``-Wall`` gives the same nine warnings with and without the assertion at ``LANES`` 1 and 3.
+
 Surviving mutants
 -----------------
 
@@ -167,7 +235,9 @@ Unit testbenches
 Script                                    Unit and checks
 ========================================  ============================================================
 ``tests/unit/run_front.sh``               ``hic_front`` at ``LANES`` 1, 2 and 3: ring and snapshot words,
-                                          metrics, drops, random holds, against model dumps
+                                          metrics, drops, random holds, against model dumps, and every
+                                          lane's slot schedule against the specification's slot table
+                                          (A4)
 ``tests/unit/run_back.sh``                ``hic_back`` with the real engine: bins, latency, long stalls,
                                           drops during tap jobs and inversions
 ``tests/unit/run_engine.sh``              ``hic_engine``: window and tap jobs, 11,440 cycles, the bank and
@@ -176,6 +246,9 @@ Script                                    Unit and checks
 ``tests/unit/run_handshake.sh``           ``hic_apb`` and ``hic_regs``: both resets in every cycle of a
                                           transfer, random clock phase, one four-state Icarus run, with
                                           REVISION's three plusargs taken from ``design.json``
+``tests/unit/run_tap_start.sh``           ``hic_front`` and ``hic_back`` at ``LANES = 3``: the earliest
+                                          tap job against its strobe slot's last snapshot write, and the
+                                          snapshot's assertion on a late write (A3)
 ========================================  ============================================================
 
 Each was seen to fail on an injected fault. The model checks (``model/test_model.py``) cover the remodulator's

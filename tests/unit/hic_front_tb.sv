@@ -1,4 +1,5 @@
-// Unit testbench of hic_front: a model case in, ring and snapshot words compared with the model's dump
+// Unit testbench of hic_front: a model case in, ring and snapshot words compared with the model's dump, and the
+// lanes' slot schedule with the specification's table
 `timescale 1ns / 1ps
 
 module hic_front_tb;
@@ -223,6 +224,126 @@ module hic_front_tb;
     end
   end
 
+  // slot schedule against the specification's table
+  // Every step of a tap is matched with the oldest slot that has not had that step yet, and its cycle is
+  // counted from the first cycle of that slot. A restart clear writes the spike through the tap loop and lets
+  // the write select run out over the higher taps, and those loop cycles belong to no slot. The table file holds
+  // the cycles of taps 0 to 15 for each step, in the order of step_name.
+  localparam int STEPS = 4;
+
+  string      schedule_file;
+  logic [7:0] slot_table [STEPS * 16];
+  logic       schedule_final = 1'b0;
+
+  function automatic string step_name(input int step);
+    case (step)
+      0: return "filter read";
+      1: return "filter product";
+      2: return "update term";
+      default: return "tap loop";
+    endcase
+  endfunction
+
+  function automatic int selected_tap(input logic [15:0] select);
+    if ($countones(select) != 1) begin
+      return -1;
+    end
+    for (int k = 0; k < 16; k++) begin
+      if (select[k]) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_schedule
+    longint slot_first [$];
+    int     done [STEPS][16];
+    int     filter_tap = -1;
+    int     update_tap = -1;
+    logic   restart_walk = 1'b0;
+    bit     reported = 1'b0;
+
+    task automatic step_seen(input int step, input int tap);
+      longint offset;
+      if (tap < 0) begin
+        fail($sformatf("lane %0d: %0s with no single tap selected", lane, step_name(step)));
+      end else if (done[step][tap] >= slot_first.size()) begin
+        fail($sformatf("lane %0d: %0s of tap %0d outside any slot", lane, step_name(step), tap));
+      end else begin
+        offset = cycle - slot_first[done[step][tap]];
+        if (offset != longint'(slot_table[step * 16 + tap])) begin
+          fail($sformatf("lane %0d: %0s of tap %0d in slot cycle %0d, the specification's table gives %0d", lane,
+                         step_name(step), tap, offset, slot_table[step * 16 + tap]));
+        end
+        done[step][tap]++;
+      end
+    endtask
+
+    task automatic check_complete();
+      for (int step = 0; step < STEPS; step++) begin
+        for (int tap = 0; tap < 16; tap++) begin
+          if (done[step][tap] != slot_first.size()) begin
+            fail($sformatf("lane %0d: %0d slots but %0d times %0s of tap %0d", lane, slot_first.size(),
+                           done[step][tap], step_name(step), tap));
+          end
+          done[step][tap] = 0;
+        end
+      end
+      slot_first.delete();
+    endtask
+
+    always @(posedge clk) begin
+      if (!reset_n) begin
+        if (slot_first.size() > 0) begin
+          check_complete();
+        end
+        filter_tap = -1;
+        update_tap = -1;
+        restart_walk = 1'b0;
+      end else begin
+        if (dut.u_equalizer.g_lane[lane].u_lane.restart_clear) begin
+          restart_walk = 1'b1;
+        end
+        if (dut.u_equalizer.slot_running && (dut.u_equalizer.slot_cycle == 5'd0)) begin
+          slot_first.push_back(cycle);
+        end
+        if (dut.u_equalizer.g_lane[lane].u_lane.filter_pass) begin
+          step_seen(0, selected_tap(dut.u_equalizer.g_lane[lane].u_lane.tap_select));
+        end
+        if (dut.u_equalizer.g_lane[lane].u_lane.operand_valid) begin
+          if (dut.u_equalizer.g_lane[lane].u_lane.operand_update) begin
+            step_seen(2, update_tap);
+          end else begin
+            step_seen(1, filter_tap);
+          end
+        end
+        if ((dut.u_equalizer.g_lane[lane].u_lane.write_select != '0) && !restart_walk) begin
+          step_seen(3, selected_tap(dut.u_equalizer.g_lane[lane].u_lane.write_select));
+        end
+
+        // the multiplier takes the operands that were read in the cycle before
+        filter_tap = dut.u_equalizer.g_lane[lane].u_lane.filter_pass
+                     ? selected_tap(dut.u_equalizer.g_lane[lane].u_lane.tap_select) : -1;
+        update_tap = dut.u_equalizer.g_lane[lane].u_lane.update_pass
+                     ? selected_tap(dut.u_equalizer.g_lane[lane].u_lane.update_select) : -1;
+        if (!dut.u_equalizer.g_lane[lane].u_lane.restart_clear
+            && (dut.u_equalizer.g_lane[lane].u_lane.write_select == '0)) begin
+          restart_walk = 1'b0;
+        end
+      end
+
+      if (schedule_final && !reported) begin
+        $display("lane %0d: %0d slots since the last reset checked against the slot table", lane, slot_first.size());
+        if (slot_first.size() == 0) begin
+          fail($sformatf("lane %0d: no slot since the last reset", lane));
+        end
+        check_complete();
+        reported = 1'b1;
+      end
+    end
+  end
+
   // every accepted sample, for the drain before a reset
   int accepted = 0;
   always @(posedge clk) begin
@@ -253,6 +374,22 @@ module hic_front_tb;
       $display("no +expected=DIR given");
       $display("BENCH FAIL");
       $finish;
+    end
+    if (!$value$plusargs("schedule=%s", schedule_file)) begin
+      $display("no +schedule=FILE given");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int entry = 0; entry < STEPS * 16; entry++) begin
+      slot_table[entry] = 8'hff;
+    end
+    $readmemh(schedule_file, slot_table);
+    for (int entry = 0; entry < STEPS * 16; entry++) begin
+      if (slot_table[entry] == 8'hff) begin
+        $display("%0s holds no cycle for entry %0d", schedule_file, entry);
+        $display("BENCH FAIL");
+        $finish;
+      end
     end
     if (!$value$plusargs("gaps=%d", gaps)) begin
       gaps = 0;
@@ -331,6 +468,8 @@ module hic_front_tb;
     end
 
     repeat (400) @(posedge clk);
+    schedule_final = 1'b1;
+    repeat (2) @(posedge clk);
 
     if (ring_count != ring_words) begin
       fail($sformatf("%0d ring words, model %0d", ring_count, ring_words));

@@ -1,5 +1,6 @@
 #!/bin/sh
-# hic_front unit test against the model at LANES = 1, 2 and 3, built in the folder given as the argument
+# hic_front unit test against the model and the specification's slot table at LANES = 1, 2 and 3, built in the
+# folder given as the argument
 set -e
 
 out=${1:-/var/cache/hic/front/unit}
@@ -9,12 +10,15 @@ sources="rtl/hic_front.sv rtl/hic_input.sv rtl/hic_prefilter.sv rtl/hic_prefilte
   rtl/hic_equalizer.sv rtl/hic_lane.sv rtl/hic_error.sv rtl/hic_remodulator.sv rtl/hic_clock_gate.sv
   tb/models/sg13g2_slgcp_1.v tests/unit/hic_front_tb.sv"
 
+# the slot table of the specification, which every run holds the lanes to
+python3 tests/unit/slot_table.py doc/specification.rst "$out/slot_table.hex"
+
 status=0
 run() {
   lanes=$1
   name=$2
   shift 2
-  "$out/obj$lanes/hic_front_tb" "$@" > "$out/lanes$lanes.$name.log" 2>&1 || true
+  "$out/obj$lanes/hic_front_tb" +schedule="$out/slot_table.hex" "$@" > "$out/lanes$lanes.$name.log" 2>&1 || true
   printf "LANES=%s %-16s %s\n" "$lanes" "$name" "$(grep -E "^BENCH (PASS|FAIL)" "$out/lanes$lanes.$name.log" | tail -n 1)"
   grep -q "^BENCH PASS" "$out/lanes$lanes.$name.log" || status=1
 }
