@@ -130,6 +130,29 @@ $(addprefix bench-lanes-,$(BENCH_LANES)): bench-lanes-%:
 	cd $(BENCH_LANES_WORK)/lanes$*/source && signoff run signoff/hic.toml --only design,bench \
 	  -j $(BENCH_LANES_THREADS) --out $(abspath $(BENCH_LANES_WORK))/lanes$*/bench
 
+# testbench on close strobes at LANES = 1 and 3
+# The testbench's strobes run reads tests/cases/strobes, so each copy gets the model's close-strobes case there
+# (strobes on consecutive samples, one and two samples apart, three in a row), beside the model's other cases for
+# its LANES. Nothing in tb/ changes.
+CLOSE_LANES = 1 3
+CLOSE_WORK ?= build/close_strobes
+
+.PHONY: bench-close-strobes $(addprefix bench-close-strobes-,$(CLOSE_LANES))
+bench-close-strobes: $(addprefix bench-close-strobes-,$(CLOSE_LANES))
+
+$(addprefix bench-close-strobes-,$(CLOSE_LANES)): bench-close-strobes-%:
+	rm -rf $(CLOSE_WORK)/lanes$*
+	mkdir -p $(CLOSE_WORK)/lanes$*/source/tests
+	cp -r design.json rtl tb model doc constraints flow signoff $(CLOSE_WORK)/lanes$*/source/
+	sed -i 's/^  parameter int LANES = 1$$/  parameter int LANES = $*/' $(CLOSE_WORK)/lanes$*/source/rtl/hic.sv
+	grep -q '^  parameter int LANES = $*$$' $(CLOSE_WORK)/lanes$*/source/rtl/hic.sv
+	rm -f $(CLOSE_WORK)/lanes$*/source/signoff/pending
+	python3 model/make_cases.py --lanes $* --output $(CLOSE_WORK)/lanes$*/source/tests/cases
+	python3 model/make_cases.py --lanes $* --close-strobes --only strobes \
+	  --output $(CLOSE_WORK)/lanes$*/source/tests/cases
+	cd $(CLOSE_WORK)/lanes$*/source && signoff run signoff/hic.toml --only design,bench \
+	  -j $(BENCH_LANES_THREADS) --out $(abspath $(CLOSE_WORK))/lanes$*/bench
+
 # netlist simulations: scan shift and four-state reset
 SIM_WORK ?= build/sim
 SIM_NETLIST ?= $(FLOW_RESULTS)/6_final.v

@@ -11,7 +11,7 @@ the stock tree was reviewed the same way before its first full run, by a reviewe
 work and the clocking section of the floorplan, who found K1 to K9. Release 2.0's area recovery changed the
 architecture again and was reviewed the same way, by a reviewer with no part in it given the statement of work,
 the plan, the area record of release 1.1 with its trial patches, and the RTL and scripts that they touch, who
-found A1 to A4.
+found A1 to A4. A unit test of strobes on consecutive samples found V1 in the 2.0 RTL.
 
 The status gives what the test or run in the row showed at the last landing, and open where it does not exist
 yet or has not passed.
@@ -305,3 +305,16 @@ yet or has not passed.
      - Slot table corrected.
      - the specification's slot table, checked against the RTL by the front unit test at ``LANES`` 1 to 3
      - open (run ``lanes_2_0``)
+   * - V1
+     - Strobes on two consecutive samples, 32 cycles apart. The second strobe's drop of the first symbol
+       reaches the sequencer in the cycle of that symbol's open, or before it, and the sequencer applies a drop
+       ahead of an open, so the drop finds no record. The first symbol stays as an orphan record, no tap job
+       starts, both snapshot halves stay owned and ``sample_ready`` stays low from the next strobe on. Release
+       1.1 has the fault, and the testbench's strobes case, with its one early strobe, never reaches it.
+     - high
+     - The drop travels with its symbol's open through the input queue and the slot registers and reaches the
+       sequencer in the cycle after the open. A drop whose open has already reached the back is sent at once.
+     - ``tests/unit/run_close_strobes.sh`` at ``LANES`` 1 and 3 (drops that meet their open in the queue, in
+       the slot registers and in the open's own cycle), ``make bench-close-strobes`` (the unchanged testbench
+       on the model's close-strobes case at ``LANES`` 1 and 3)
+     - unit test and testbench pass, both fail on the RTL before the fix (run ``strobes_2_0``)

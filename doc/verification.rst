@@ -208,6 +208,81 @@ without them the design that synthesis reads in is the same apart from its inter
 netlists hold 5,896 flops and 129 clock gates (37,885 and 37,882 cells, which is ABC's order at work). Lint at
 ``-Wall`` gives the same nine warnings with and without the assertion at ``LANES`` 1 and 3.
 
+Strobes on close samples
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A strobe drops the open symbol when the input stage takes it, and the open of that symbol may then still be on
+its way to the back. Two strobes on consecutive samples locked the block up that way (review finding V1), so the
+drop now travels with the open and reaches the sequencer in the cycle after it.
+``tests/unit/run_close_strobes.sh`` builds the front and the back together at ``LANES`` 1 and 3 and sends
+strobes on consecutive samples, with one and with two samples between them, and three in a row. Each pattern
+is sent 82 times, after a lead-in at full rate or with 40 idle cycles a sample, and with 0 to 40 idle cycles
+between its own samples. The last symbol of each pattern runs to its end. The testbench probes the input
+stage's ``drop_in_queue0``, ``drop_in_slot``, ``drop_direct`` and ``open_dropped`` to see where each drop met
+its open. It requires every sample to be taken within 5,000 cycles and every strobe to open a symbol. Each drop
+must reach the back after the open of the symbol that it drops and before any later open, and exactly one cycle
+after it when it travels. DROPPED and the back's drops must both count every dropped symbol, each surviving
+symbol must send its 382 bins in order, and no snapshot half or tap record may be left at the end.
+
+With an idle lead-in, the gap between consecutive strobes sets the place where the drop meets its open:
+
+==================  ============================================  ==============================
+Idle cycles         Open of the dropped symbol                    Drop taken, against the open
+==================  ============================================  ==============================
+0 to 29             queue entry 0                                 30 to 3 cycles before
+30                  queue entry 0, leaving it for the slot        2 cycles before
+31                  slot registers                                1 cycle before
+32                  at the back in that cycle, drop sent at once  same cycle
+33 and more         already at the back                           1 cycle after or later
+==================  ============================================  ==============================
+
+At full rate every consecutive pair meets its open in queue entry 0, and three strobes in a row give two drops
+of the same kind. With a sample between the strobes the drop comes at least 2 cycles after the open, and with
+two samples at least 34, because each sample between needs a prefilter run of its own. Queue entry 1 never
+holds the open when a strobe is taken, since the input stage takes a sample only while at most one waits, and
+the test counts no drop there.
+
+The testbench's strobes run reads its case from ``tests/cases/strobes``, so ``make bench-close-strobes`` runs
+the unchanged testbench on copies of the sources whose strobes case the model writes with
+``make_cases.py --close-strobes``. That case has strobes at samples 100 and 101, 2,361, 2,363 and 2,366, and
+4,626 to 4,628, so three symbols leave and five are dropped, and the testbench compares every bin and DROPPED.
+The copies are made as for ``make bench-lanes``, at ``LANES`` 1 and 3, with the model's other cases.
+
+Results of run ``strobes_2_0``, at up to 4 threads:
+
+===================================  =======  ==============================================================
+Command                              Time     Result
+===================================  =======  ==============================================================
+``tests/unit/run_close_strobes.sh``  36 s     passes at ``LANES`` 1 and 3, 738 strobes, 734 drops, 4 symbols
+                                              and 1,528 bins, every place of the table above reached
+``make bench-close-strobes``         59 s     design 14 of 14 and bench 16 of 16 at ``LANES`` 1 and 3, the
+                                              strobes run with DROPPED 5 and 1,146 bins
+===================================  =======  ==============================================================
+
+Both fail on the input stage as it was before the fix, and the unit test also fails when one path of the fix
+is taken out:
+
+==================================  ============================================================================
+Run                                 Failure
+==================================  ============================================================================
+``run_close_strobes.sh``            At ``LANES = 1``, ``the drop of strobe 62 (consecutive, lead-in gap 40,
+                                    gap 31), taken with the open in slot registers, reached the back in the
+                                    cycle of its open``, then ``sample 3073 ... not accepted within 5000
+                                    cycles: owned halves 11``, and 164 of 738 symbols opened. At ``LANES = 3``
+                                    the snapshot's assertion stops the run when a tap job reads a word of its
+                                    half that the strobe slot has not written. The copy's input stage carries
+                                    the probed signals as wires that nothing reads.
+``make bench-close-strobes``        The strobes run at ``LANES = 1``: ``BENCH FAIL strobes: watchdog expired
+                                    at 3720000 ns``, bench 15 of 16. The committed strobes case passes 16 of 16
+                                    on the same RTL.
+``run_close_strobes.sh``            With ``drop_in_slot`` taken out of ``open_dropped``: ``the drop of strobe
+                                    62 (consecutive, lead-in gap 40, gap 31) did not reach the back before the
+                                    open of strobe 63``, at ``LANES`` 1 and 3.
+``run_close_strobes.sh``            With ``drop_in_queue0`` taken out of ``slot_dropped``: the same for strobe
+                                    60 (gap 30), whose drop is taken in the cycle in which its open leaves the
+                                    queue.
+==================================  ============================================================================
+
 Surviving mutants
 -----------------
 
@@ -249,6 +324,9 @@ Script                                    Unit and checks
 ``tests/unit/run_tap_start.sh``           ``hic_front`` and ``hic_back`` at ``LANES = 3``: the earliest
                                           tap job against its strobe slot's last snapshot write, and the
                                           snapshot's assertion on a late write (A3)
+``tests/unit/run_close_strobes.sh``       ``hic_front`` and ``hic_back`` at ``LANES`` 1 and 3: strobes
+                                          on close samples, where each drop meets its open, DROPPED,
+                                          382 bins a surviving symbol, no half left owned (V1)
 ========================================  ============================================================
 
 Each was seen to fail on an injected fault. The model checks (``model/test_model.py``) cover the remodulator's

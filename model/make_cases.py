@@ -106,7 +106,7 @@ def configured(lanes, **fields):
     return dataclasses.replace(hic.reset_config(lanes), **fields)
 
 
-def cases(lanes):
+def cases(lanes, close_strobes=False):
     taps = 16 * lanes
     default = hic.reset_config(lanes)
     symbol = hic.SYMBOL_LENGTH
@@ -119,15 +119,28 @@ def cases(lanes):
         {start + i * symbol: default for i in range(3)},
     )
 
-    early = start + 700
-    gap = early + symbol + 300
-    strobes = Case(
-        "strobes",
-        "early strobe at position 700, a symbol followed by 300 samples without a strobe, "
-        "then two symbols",
-        gap + 2 * symbol,
-        {start: default, early: default, gap: default, gap + symbol: default},
-    )
+    if close_strobes:
+        consecutive = start + 1
+        apart = consecutive + symbol + 100
+        in_a_row = apart + 5 + symbol + 100
+        strobes = Case(
+            "strobes",
+            "strobes on consecutive samples, then one and two samples apart, then three in a row, each "
+            "group followed by a whole symbol",
+            in_a_row + 2 + symbol,
+            {index: default for index in (start, consecutive, apart, apart + 2, apart + 5,
+                                          in_a_row, in_a_row + 1, in_a_row + 2)},
+        )
+    else:
+        early = start + 700
+        gap = early + symbol + 300
+        strobes = Case(
+            "strobes",
+            "early strobe at position 700, a symbol followed by 300 samples without a strobe, "
+            "then two symbols",
+            gap + 2 * symbol,
+            {start: default, early: default, gap: default, gap + symbol: default},
+        )
 
     disabled = start + 3 * symbol
     enabled = disabled + 500
@@ -244,11 +257,13 @@ def main():
     parser.add_argument("--lanes", type=int, default=1, choices=(1, 2, 3))
     parser.add_argument("--output", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("--only", action="append", help="write only the named case")
+    parser.add_argument("--close-strobes", action="store_true",
+                        help="write the strobes case with strobes on close samples in place of the early strobe")
     arguments = parser.parse_args()
 
     root = Path(arguments.output)
     root.mkdir(parents=True, exist_ok=True)
-    selected = [case for case in cases(arguments.lanes)
+    selected = [case for case in cases(arguments.lanes, arguments.close_strobes)
                 if not arguments.only or case.name in arguments.only]
     for case in selected:
         began = time.monotonic()
@@ -256,7 +271,7 @@ def main():
         print(f"{case.name}: {case.samples} samples, {count} symbols, "
               f"{time.monotonic() - began:.1f} s")
 
-    every = cases(arguments.lanes)
+    every = cases(arguments.lanes, arguments.close_strobes)
     width = max(len(case.about) for case in every) + 1
     rule = "=" * 9 + "  " + "=" * width
     rows = [rule, f"{'Case':<9}  Contents", rule]
