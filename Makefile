@@ -93,6 +93,7 @@ signoff: final
 	$(MAKE) --no-print-directory ir-sources || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k bench-lanes || status=1; \
+	$(MAKE) --no-print-directory -k bench-close-strobes || status=1; \
 	$(MAKE) --no-print-directory -j 4 views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	for eco in $(ECOS); do \

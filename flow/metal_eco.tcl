@@ -488,7 +488,7 @@ foreach line $lines {
         set twin_output [output_of $inst]
         if { [$twin_output getNet] ne "NULL" && [pin_count [$twin_output getNet]] > 1 } continue
         set reach [distance [place_of $inst] [place_of $tie]]
-        if { $best eq "" || $reach < [lindex $best 1] } {
+        if { $best eq "" || $reach < [lindex $best 2] } {
           set best [list $inst $twin_output $reach]
         }
       }
