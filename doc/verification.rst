@@ -286,22 +286,76 @@ Run                                 Failure
 Surviving mutants
 -----------------
 
-None of the four survivors changes a port, so no testbench can catch them.
+Sign-off run ``signoff_2_0`` of release 2.0's layout caught 27 of 30 mutants over all modules and 17 of 20 in
+control logic. Six survived, four of them the same as in release 1.1. Five of the six change no port, so no
+testbench can catch them. Mutant 103 stops the input once two strobes come close together, which the
+testbench's strobes case never does. The numbers are those of the draw in that run.
 
 =====================================================  ========================================================
-Mutant                                                 Why no port shows it
+Mutant                                                 Why it survives
 =====================================================  ========================================================
-``hic_input``: ``slot_member`` stuck at 1              The metric sum is reloaded by a symbol's first sample and
+``hic_input``: ``slot_member`` stuck at 1 (6)          The metric sum is reloaded by a symbol's first sample and
                                                        read at its last, and every sample between belongs to
                                                        the symbol, so the condition never changes a value.
 ``hic_error``: ``member`` stuck at 1 in the metric     The same holds for the error unit's own copy of the
-                                                       flag: a symbol's first sample reloads the sum, and no
+(95)                                                   flag: a symbol's first sample reloads the sum, and no
                                                        sample outside a symbol is its last.
 ``u_back.inversion_enable`` stuck at 1 at the gate     The inversion is clocked while idle. Its registers only
-                                                       change while it runs, so only power changes.
-``u_back.inversion_enable`` never reset                The enable reloads from a signal that is low during
+(13)                                                   change while it runs, so only power changes.
+``u_back.inversion_enable`` never reset (22)           The enable reloads from a signal that is low during
                                                        reset at the first edge of any legal reset.
+``hic_engine``: ``exact`` stuck at 1 in the load of    The operand registers then also load a point word and a
+``load0`` and ``load1`` (92)                           zero in cycles with neither a load pair nor a product.
+                                                       Nothing uses the butterfly's result of such a cycle,
+                                                       since a butterfly of stage 1 is valid only in the cycle
+                                                       after its load pair, and every product that the
+                                                       canceller takes comes from a point word loaded while
+                                                       ``exact`` is set.
+``hic_input``: ``queue[105]`` stuck at 0 (103)         The bit is the ``dropped`` flag of queue entry 0, so a
+                                                       drop that meets its open there is lost. The strobes case
+                                                       has its strobes at least 700 samples apart, and none of
+                                                       its drops meets its open in the queue. The proposed
+                                                       change of the case below catches it.
 =====================================================  ========================================================
+
+We checked the bit of mutant 103 in the design that sign-off mutates. The flattened 110-bit ``queue`` holds
+entry 0 in bits 55 to 109, and the entry's fields run from the LSB as ``filtered_im``, ``filtered_re``,
+``sample_im``, ``sample_re``, ``last``, ``member``, ``dropped``, ``opens``, ``earlier_set``, ``filtered`` and
+``valid``, so bit 105 is entry 0's ``dropped`` (bit 50 of the entry). The input of ``slot_dropped`` reads it
+beside bits 109 and 106, the ``valid`` and ``opens`` of the same entry. With the flag lost, the back keeps the
+dropped symbol's record and both snapshot halves, and ``sample_ready`` stays low.
+
+The testbench is frozen for the release, so the better test is a proposed change of its strobes case,
+``tests/bench_changes/strobes_close.patch``, which ``patch -p1`` applies from the root. It changes the generator
+and the case together. The committed pattern stays, and the groups of ``make_cases.py --close-strobes`` follow
+it after 100 samples without a strobe. We keep the pattern because the close-strobes case alone would lose the
+early strobe at position 700, the one drop that comes long after the dropped symbol's tap job has started. The
+case grows from 7,580 samples, 3 symbols and 1 drop to 14,368 samples, 6 symbols and 6 drops, and the strobes
+run simulates 4.9 ms in place of 2.7 ms. The close-strobes unit test already catches the mutant.
+
+Results of run ``survivors_2_0`` on copies of commit 2a102b1, at up to 4 threads:
+
+====================================  ======================================  =====================================
+Command                               Copy                                    Result
+====================================  ======================================  =====================================
+``signoff run signoff/hic.toml``      sources with the proposed patch         design 14 of 14, bench 16 of 16
+``--only design,bench,mutants``                                               (strobes run with DROPPED 6 and
+``-j 4``                                                                      2,292 bins), mutants 27 of 30 and
+                                                                              18 of 20, the draw of ``signoff_2_0``
+                                                                              number for number, 103 caught by
+                                                                              the strobes run (``BENCH FAIL
+                                                                              strobes: watchdog expired at
+                                                                              6750000 ns``)
+``tests/unit/run_close_strobes.sh``   ``queue[0].dropped`` read as 0 in       fails at ``LANES`` 1 and 3: ``the
+                                      ``hic_input``                           drop of strobe 0 (consecutive,
+                                                                              lead-in gap 40, gap 0) did not reach
+                                                                              the back before the open of strobe
+                                                                              1``, then ``sample 21 ... not
+                                                                              accepted within 5000 cycles: owned
+                                                                              halves 11``
+``tests/unit/run_close_strobes.sh``   unchanged sources                       passes at ``LANES`` 1 and 3
+``tests/unit/run_back.sh``            mutant 92 written into ``hic_engine``   all 12 runs pass
+====================================  ======================================  =====================================
 
 Unit testbenches
 ----------------
