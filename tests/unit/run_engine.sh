@@ -6,14 +6,14 @@ out=${1:-build/unit/engine}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
-# the first symbol of the workload case, as the reference model transforms it (a LANES = 2 case)
+# the first symbol of the workload case, as the reference model transforms it (a LANES = 1 case)
 python3 model/hic_model.py --case tests/cases/workload --dump "$out/dump" > "$out/dump.log"
 
 for lanes in 1 2 3; do
   dir=$out/lanes$lanes
   mkdir -p "$dir"
   dump=
-  if [ $lanes = 2 ]; then
+  if [ $lanes = 1 ]; then
     dump="--dump $out/dump"
   fi
   python3 tests/unit/engine_reference.py --lanes $lanes --seed $lanes $dump "$dir/vectors" > "$dir/vectors.log"
