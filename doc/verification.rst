@@ -371,7 +371,9 @@ Script                                    Unit and checks
                                           drops during tap jobs and inversions
 ``tests/unit/run_engine.sh``              ``hic_engine``: window and tap jobs, 11,440 cycles, the bank and
                                           two-port assertions (R4)
-``tests/unit/run_prefilter.sh``           ``hic_prefilter``: impulse, saturation, clears, gaps
+``tests/unit/run_prefilter.sh``           ``hic_prefilter``: impulse, saturation, clears, gaps, test
+                                          tables of 14-bit coefficients at T = 63, and a table with
+                                          16-bit extremes that the width assertion must stop
 ``tests/unit/run_handshake.sh``           ``hic_apb`` and ``hic_regs``: both resets in every cycle of a
                                           transfer, random clock phase, one four-state Icarus run, with
                                           REVISION's three plusargs taken from ``design.json``

@@ -145,11 +145,11 @@ def table_text(coefficients, module, origin):
     return "\n".join(lines)
 
 
-def random_coefficients(taps, generator):
-    # mostly filter-sized values, with the 16-bit extremes to reach the top of the accumulator
+def random_coefficients(taps, width, generator):
+    # mostly filter-sized values, with the extremes of the width to reach the top of the accumulator
     half = [generator.randint(-3000, 3000) for _ in range((taps + 1) // 2)]
     for position in generator.sample(range(len(half)), 3):
-        half[position] = generator.choice((-32768, 32767))
+        half[position] = generator.choice((-(1 << (width - 1)), (1 << (width - 1)) - 1))
     return half + half[-2::-1]
 
 
@@ -188,7 +188,10 @@ def main():
     parser.add_argument("--taps", type=int, help="a test table of this length in place of the project's, "
                         "written into the output folder")
     parser.add_argument("--table", choices=("random", "extreme"), default="random",
-                        help="random: symmetric, with a few 16-bit extremes; extreme: every coefficient -32768")
+                        help="random: symmetric, with a few extremes of the width; extreme: every coefficient at "
+                        "the most negative value of the width")
+    parser.add_argument("--width", type=int, default=14, choices=range(4, 17), metavar="4..16",
+                        help="coefficient width of the test table; the prefilter keeps 14 bits")
     parser.add_argument("--wrong-table", type=Path, help="write a wrong copy of this table into the output folder")
     arguments = parser.parse_args()
 
@@ -200,9 +203,9 @@ def main():
         if arguments.taps % 2 == 0 or not 3 <= arguments.taps <= MAX_TAPS:
             sys.exit(f"prefilter_vectors: T must be odd, 3 to {MAX_TAPS}")
         if arguments.table == "random":
-            coefficients = random_coefficients(arguments.taps, random.Random(arguments.seed + 1000))
+            coefficients = random_coefficients(arguments.taps, arguments.width, random.Random(arguments.seed + 1000))
         else:
-            coefficients = [-32768] * arguments.taps
+            coefficients = [-(1 << (arguments.width - 1))] * arguments.taps
         arguments.output.mkdir(parents=True, exist_ok=True)
         (arguments.output / "hic_prefilter_coefficients.sv").write_text(
             table_text(coefficients, "hic_prefilter_coefficients", f"{arguments.table} test table, T = {arguments.taps}"))

@@ -38,15 +38,26 @@ python3 tests/unit/prefilter_vectors.py --output "$out/project" --seed 1
 build project "$table"
 run project PASS
 
-# the longest filter, random coefficients with the 16-bit extremes among them
+# the longest filter, random coefficients with the 14-bit extremes among them
 python3 tests/unit/prefilter_vectors.py --output "$out/random" --seed 2 --taps 63
 build random "$out/random/hic_prefilter_coefficients.sv" -GTAPS=63
 run random PASS
 
-# every coefficient at -32768, so that some sums reach the top bit of the total
+# every coefficient at -8192, the most negative that the prefilter keeps
 python3 tests/unit/prefilter_vectors.py --output "$out/extreme" --seed 3 --taps 63 --table extreme
 build extreme "$out/extreme/hic_prefilter_coefficients.sv" -GTAPS=63
 run extreme PASS
+
+# The prefilter keeps 14 bits of each coefficient, and its assertion must stop a table with 16-bit extremes.
+python3 tests/unit/prefilter_vectors.py --output "$out/wide" --seed 2 --taps 63 --width 16
+build wide "$out/wide/hic_prefilter_coefficients.sv" -GTAPS=63
+"$out/wide/obj/hic_prefilter_tb" +vectors="$out/wide" > "$out/wide.log" 2>&1 || true
+if grep -q "hic_prefilter.sv:.*Assertion failed" "$out/wide.log" && ! grep -q "^BENCH PASS" "$out/wide.log"; then
+  printf "%-12s %-40s (%s expected)\n" wide "stopped by the width assertion" "assertion"
+else
+  printf "%-12s %-40s (%s expected)\n" wide "not stopped by the width assertion" "assertion"
+  status=1
+fi
 
 # The bench must catch one coefficient that is off by its LSB.
 python3 tests/unit/prefilter_vectors.py --output "$out/wrong" --seed 1
