@@ -11,40 +11,48 @@ spectrum memory.
 .. image:: images/hic_units.png
    :width: 640
 
-The picture is the final layout of run ``signoff_1_1`` (release 1.1) with its standard cells coloured by unit
+The picture is the final layout of run ``signoff_2_0`` (release 2.0) with its standard cells coloured by unit
 (``make images``). Cells with flat names take the unit that most of their neighbours hold, and clock cells that
 of the registers below them. The small grey blocks spread over the logic are the spare-cell clusters.
 
 Outline
 -------
 
-The outline was fixed at RTL freeze from the area measured on the first complete layout (run
-``signoff_first``): 912,275 um2 of standard cells after the clock tree, hold repair and routing, and
-1,510,845 um2 of macros, the seven SRAMs of the table below. The specification asks for 52% utilization
-(cells and macros over the core) and a 1.4:1 rectangle. ``scripts/derive_outline.py`` searches the cell grid
-(0.48 um sites, 3.78 um rows) for the core that holds that area at 52% or a little less, with the core 10.08 um
-inside the die at the sides and 11.34 um at the top and bottom, which leaves room to reach the pins:
+The outline is fixed at RTL freeze from the measured area. For release 2.0 it was derived again when its RTL
+was frozen, from run ``area_recovery_set``, which took the 2.0 RTL without shared ties through the whole flow in
+release 1.1's outline: 814,455 um2 of standard cells at the end of the flow, after the clock tree, hold repair
+and routing, and 1,510,845 um2 of macros, the seven SRAMs of the table below. The specification asks for 52%
+utilization (cells and macros over the core) and a 1.4:1 rectangle. ``scripts/derive_outline.py`` searches the
+cell grid (0.48 um sites, 3.78 um rows) for the core that holds that area at 52% or a little less, with the core
+10.08 um inside the die at the sides and 11.34 um at the top and bottom, which leaves room to reach the pins:
 
-    python3 scripts/derive_outline.py --cells 912274.88 --macros 1510844.81
+    python3 scripts/derive_outline.py --cells 814455 --macros 1510844.81
 
 =================================================  ===================
 Figure                                             Value
 =================================================  ===================
-cells and macros, measured                         2,423,120 um2
-core at 52% utilization                            4,659,846 um2
-core chosen, 5,337 sites by 482 rows               4,667,424 um2 (51.9%)
-die area                                           4,762,713 um2
+cells and macros, measured                         2,325,300 um2
+core at 52% utilization                            4,471,730 um2
+core chosen, 5,227 sites by 472 rows               4,476,386 um2 (51.95%)
+die area                                           4,569,715 um2
 =================================================  ===================
 
 =====  ===================  ======================================
 Area   Size (um)            Corners (um)
 =====  ===================  ======================================
-die    2,581.92 x 1,844.64  (0, 0) and (2,581.92, 1,844.64)
-core   2,561.76 x 1,821.96  (10.08, 11.34) and (2,571.84, 1,833.30)
+die    2,529.12 x 1,806.84  (0, 0) and (2,529.12, 1,806.84)
+core   2,508.96 x 1,784.16  (10.08, 11.34) and (2,519.04, 1,795.50)
 =====  ===================  ======================================
 
-The die is 1.3997:1. The first layouts used a core sized from the synthesized area with 18% added for the
-clock tree and repair (2,556.00 x 1,825.74 um), which came out at 53.0%.
+The die is 1.3997:1. The layout of release 2.0 (run ``signoff_2_0``) holds 782,204 um2 of standard cells, 32,251
+um2 less than the run that sized it, most of it from the shared tie cells (27,267 um2, see Tie cells). With the
+macros that is 2,293,049 um2, or 51.2% of the core (``make check-utilization``).
+
+Release 1.1's outline, 2,581.92 x 1,844.64 um (4,762,713 um2), came the same way from the 912,275 um2 of standard
+cells on the first complete layout (run ``signoff_first``). The 2.0 die is only 4.1% smaller for 10.7% less
+standard-cell area, because the SRAMs are 65% of the area that the 52% is taken over. The first layouts of 1.0
+used a core sized from the synthesized area with 18% added for the clock tree and repair (2,556.00 x 1,825.74 um),
+which came out at 53.0%.
 
 Macro rows
 ----------
@@ -58,18 +66,20 @@ The scripts find each macro by its kit master and take the rings and banks in in
 ==================  ================================  ===========  ====================
 Instance            Macro                             Orientation  Lower left (um)
 ==================  ================================  ===========  ====================
-ring 0              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (10.08, 1,496.84)
-ring 1              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (854.88, 1,496.84)
-spectrum            RM_IHPSG13_1P_1024x32_c2_bm_bist  R0           (2,155.20, 1,496.84)
-snapshot            RM_IHPSG13_1P_64x64_c2_bm_bist    R0           (10.08, 1,232.48)
+ring 0              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (10.08, 1,459.04)
+ring 1              RM_IHPSG13_1P_1024x64_c2_bm_bist  R0           (854.88, 1,459.04)
+spectrum            RM_IHPSG13_1P_1024x32_c2_bm_bist  R0           (2,102.40, 1,459.04)
+snapshot            RM_IHPSG13_1P_64x64_c2_bm_bist    R0           (10.08, 1,194.68)
 ring 2              RM_IHPSG13_1P_1024x64_c2_bm_bist  MX           (10.08, 11.34)
-working set bank 0  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,160.64, 11.34)
-working set bank 1  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,886.35, 11.34)
+working set bank 0  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,107.84, 11.34)
+working set bank 1  RM_IHPSG13_2P_1024x32_c2_bm_bist  MX           (1,833.55, 11.34)
 ==================  ================================  ===========  ====================
 
-The south row needs 784.48 + 685.49 + 40 + 685.49 = 2,195.46 um of macro and channel, so the 2,561.76 um core
-leaves a 366 um window between ring 2 and bank 0. The north row leaves a 516 um window between ring 1 and the
-spectrum memory for the APB pins and the register file.
+The positions are those of release 2.0 (run ``signoff_2_0``, ``2_2_floorplan_macro.log``). The south row needs
+784.48 + 685.49 + 40.22 + 685.49 = 2,195.68 um of macro and channel, so the 2,508.96 um core leaves a 313 um
+window between ring 2 and bank 0. The north row needs 784.48 + 60.32 + 784.48 + 416.64 = 2,045.92 um and leaves
+a 463 um window between ring 1 and the spectrum memory for the APB pins and the register file. In release 1.1's
+wider core the two windows were 366 and 516 um.
 
 Channels and keep-outs
 ----------------------
@@ -81,21 +91,40 @@ buffers there. Rows are cut 4 um away from every macro edge, which leaves the SR
 Metal2 and Metal3. Channel positions are rounded outwards to the site grid so that the rows beside them end
 cleanly.
 
+Capture flops
+-------------
+
+Every SRAM data output drives one capture flop with no logic between, because a read at slow leaves little of
+the period for wire. Global placement pulls each capture flop towards the logic that reads it, and on the trial
+layout of the area record (release 2.0 RTL in release 1.1's outline) the wire then loaded ring 1's
+``A_DOUT[2]`` with 64.99 fF against the SRAM's limit of 64 fF at slow. ``flow/capture.tcl`` therefore runs right
+after global placement (``POST_GLOBAL_PLACE_TCL``) and moves every capture flop in front of its pin, 2 um off the
+macro edge, where detailed placement legalizes it. The long wire moves to the flop's output, which the resizer
+can buffer. The script also takes out any buffer that timing-driven placement has put between an output and its
+flop, and it stops when an output drives anything other than exactly one flop's ``D`` pin.
+
+In release 2.0 the script moved 328 flops, the farthest by 1,507 um, and removed 6 buffers (run
+``signoff_2_0``). Sign-off's electrical report gives the worst SRAM data output as working-set bank 0's
+``A_DOUT[22]``, with 11.47 fF at typical and 10.64 fF at fast. At slow the report's tightest pin is a hold
+buffer, and the same output reads 12.33 fF on sign-off's slow parasitics, which is the worst over corners and
+modes against the limit of 64 fF. Release 1.1 had no such step, and its tightest SRAM output carried 62.76 fF
+(the snapshot memory's ``A_DOUT[12]``).
+
 Pins
 ----
 
 Pins are placed by the flow within a window on each edge, between the macros. The windows are measured from
-the placed macros.
+the placed macros, and the table gives those of release 2.0 (run ``signoff_2_0``).
 
 =====  ===========================================================  ====================
 Edge   Ports                                                        Window (um)
 =====  ===========================================================  ====================
-west   ``sample_valid``, ``sample_ready``, ``sample_i``,              y 367.8 to 1,212.5
+west   ``sample_valid``, ``sample_ready``, ``sample_i``,              y 367.8 to 1,174.7
        ``sample_q``, ``symbol_start``
-east   ``bin_valid``, ``bin_ready``, ``bin_i``, ``bin_q``,           y 416.7 to 1,476.8
+east   ``bin_valid``, ``bin_ready``, ``bin_i``, ``bin_q``,           y 416.7 to 1,439.0
        ``bin_index``
-north  ``apb_*``                                                    x 1,659.4 to 2,135.2
-south  ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,       x 799.6 to 1,155.6
+north  ``apb_*``                                                    x 1,659.4 to 2,082.4
+south  ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``,       x 799.6 to 1,102.8
        ``test_mode``, ``scan_in``, ``scan_out``
 =====  ===========================================================  ====================
 
@@ -156,7 +185,7 @@ root chain      ``sg13g2_buf_16`` every 800 um from the pin to the       one    
 root net tree   H-tree with a buffer every 450 um, mostly ``_buf_8``     8 at most              0.88
 clock gate      ``sg13g2_slgcp_1``, next to its gate buffer              one gate buffer        0.31
 gate buffer     sized to its load, registers within 800 um               8 mid buffers at most  0.18
-mid buffer      sized to its load, 64 registers within 250 um           8 pins at most         0.24
+mid buffer      sized to its load, 64 registers within 250 um            8 pins at most         0.24
 leaf buffer     sized to its load, 8 registers within 100 um             8 registers            0.17
 total                                                                                           2.61
 ==============  =======================================================  =====================  ==========
@@ -171,16 +200,19 @@ branches whose gate holds a few registers only, which are the earliest.
 
 The clock tree check (``make check-clock-tree``) reads each sink's arrival midway between its early and late
 paths under the mode's 5% derates, which is the nominal insertion delay that the chip balances against. On the
-layouts of release 1.0 (run ``signoff_final``) and release 1.1 (run ``signoff_1_1``) the figures are:
+layouts of release 1.0 (run ``signoff_final``), release 1.1 (run ``signoff_1_1``) and release 2.0 (run
+``signoff_2_0``) the figures are:
 
-=========================================  ====================  ====================  ====================  ==========
-Figure                                     slow (ns)             typ (ns)              fast (ns)             Limit (ns)
-=========================================  ====================  ====================  ====================  ==========
-insertion at the tree stage, 1.0 / 1.1     2.38 / 2.39         1.68 / 1.69         1.27 / 1.27         2.7
-skew at the tree stage, 1.0 / 1.1          0.40 / 0.40         0.29 / 0.28         0.22 / 0.21         0.6
-insertion, routed, 1.0 / 1.1               2.14 / 2.16         1.38 / 1.37         0.94 / 0.94         2.7
-skew, routed, 1.0 / 1.1                    0.56 / 0.55         0.38 / 0.36         0.26 / 0.25         0.6
-=========================================  ====================  ====================  ====================  ==========
+=================================================  ==================  ==================  ==================  ==========
+Figure                                             slow (ns)           typ (ns)            fast (ns)           Limit (ns)
+=================================================  ==================  ==================  ==================  ==========
+insertion at the tree stage, 1.0 / 1.1 / 2.0       2.38 / 2.39 / 2.43  1.68 / 1.69 / 1.73  1.27 / 1.27 / 1.31  2.7
+skew at the tree stage, 1.0 / 1.1 / 2.0            0.40 / 0.40 / 0.47  0.29 / 0.28 / 0.35  0.22 / 0.21 / 0.28  0.6
+insertion, routed, 1.0 / 1.1 / 2.0                 2.14 / 2.16 / 2.14  1.38 / 1.37 / 1.35  0.94 / 0.94 / 0.90  2.7
+skew, routed, 1.0 / 1.1 / 2.0                      0.56 / 0.55 / 0.49  0.38 / 0.36 / 0.31  0.26 / 0.25 / 0.20  0.6
+=================================================  ==================  ==================  ==================  ==========
+
+The tree-stage figures of release 2.0 come from ``make check-clock-tree-cts`` on that run's ``4_cts.odb``.
 
 The router takes long clock nets to Metal4 and above, whose resistance in the flow's table is a quarter of
 Metal2's, so routed insertion comes out below the estimate. The skew grows instead, because the branches with
@@ -228,19 +260,19 @@ Scan
 Every flop becomes a scan flop before the grid is built, and its scan enable, like the test enable of every
 clock gate, is tied to ``scan_en``. The chains are stitched after the first global placement, by location.
 Chain 0 holds the 73 ``pclk`` flops. The ``clk`` flops are split into seven strips from west to east, one
-chain each (843 flops, and 839 in the last). A chain runs north through the west half of its strip and back south through
-the east half, turning in 50 um bands, so that it starts and ends near the scan pins on the south edge. No
-chain ends on the first stage of a synchronizer. The flow writes the order of each chain to
-``scan_chains.txt`` in its reports.
+chain each (833 flops, and 828 in the last, in release 2.0). A chain runs north through the west half of its
+strip and back south through the east half, turning in 50 um bands, so that it starts and ends near the scan
+pins on the south edge. No chain ends on the first stage of a synchronizer. The flow writes the order of each
+chain to ``scan_chains.txt`` in its reports.
 
 Spare cells
 -----------
 
-Release 1.1 must be able to take a functional change in metal only, so the layout carries spare cells that an
-ECO can wire up without touching the base layers. They stand in 74 clusters spread over the logic, each with
-the same mix of gates and one flop, with every input held low by a tie cell and every output open. Next to the
-register file, a group of tie pairs lets the METAL field of REVISION change by moving one wire for each
-changed bit.
+From release 1.1 on, the block must be able to take a functional change in metal only, so the layout carries
+spare cells that an ECO can wire up without touching the base layers. They stand in clusters spread over the
+logic (69 in release 2.0, 74 in release 1.1), each with the same mix of gates and one flop, with every input
+held low by a tie cell and every output open. Next to the register file, a group of tie pairs lets the METAL
+field of REVISION change by moving one wire for each changed bit.
 
 Each cluster holds the following cells in two rows, 37.92 x 7.56 um, 234.1 um2 in all:
 
@@ -274,34 +306,37 @@ Where the clusters go
 ~~~~~~~~~~~~~~~~~~~~~
 
 The plan ``flow/spare_plan.csv`` lists every cell with its place and orientation. It is generated by
-``scripts/spare_plan.py`` from a placed database, for this release from the detailed placement of release 1.0
-(``3_5_place_dp.odb``)::
+``scripts/spare_plan.py`` from a placed database. For release 2.0 that is the global placement of the 2.0 RTL
+in its own outline, run with an empty plan (``3_3_place_gp.odb``), so that the clusters follow 2.0's logic::
 
-    make spare-plan SPARE_PLAN_ODB=<release 1.0 results>/3_5_place_dp.odb
+    make spare-plan SPARE_PLAN_ODB=<2.0 results without spares>/3_3_place_gp.odb
 
-The core is cut into 12 by 8 tiles of 213.5 x 227.7 um. Every tile in which logic covers at least 1% of the
-area gets one cluster at the centre of its logic's area, so clusters sit where the logic is densest. The script
-then adds a cluster beside the cell that lies farthest from all clusters until every cell is within 225 um. A
-distance here is Manhattan, from a cell's centre to the centre of the cluster. Clusters stand on row sites in
-the rows' own orientation and keep 10 um from every macro, every channel blockage and each other. On release
-1.0, 65 tiles qualify and nine clusters are added, for stray cells near the west pins, in the south pin window
-and beside the spectrum memory, and in the gaps between blocks of logic.
+Release 1.1's plan came the same way from the detailed placement of release 1.0.
+
+The core is cut into 12 by 8 tiles, 209.1 x 223.0 um in release 2.0. Every tile in which logic covers at least 1%
+of the area gets one cluster at the centre of its logic's area, so clusters sit where the logic is densest. The
+script then adds a cluster beside the cell that lies farthest from all clusters until every cell is within 225 um.
+A distance here is Manhattan, from a cell's centre to the centre of the cluster. Clusters stand on row sites in the
+rows' own orientation and keep 10 um from every macro, every channel blockage and each other. In release 2.0, 61
+tiles qualify and eight clusters are added, for stray cells near the west pins and in the south pin window, and in
+the gaps between blocks of logic. On release 1.0, 65 tiles qualified and nine clusters were added.
 
 The unit map at the top of this document shows where each unit lies. Counted by the unit that holds most of
-the named cells around each cluster, the front gets 28 clusters, the transform engine 16, the rest of the back
-end 23 and the register file with the APB slave 3. The other four serve stray cells near the west and south pins,
-which carry no unit's name.
+the named cells around each cluster, in release 2.0 the front gets 29 clusters, the transform engine 13, the
+rest of the back end 20 and the register file with the APB slave 2. The other five serve stray cells near the
+west and south pins, which carry no unit's name.
 
-=============================================  =================================
-Figure                                         Value
-=============================================  =================================
-clusters                                       74
-spare cells and tie cells                      1,110 and 296
-REVISION pairs                                 24
-spare area                                     17,494 um2
-share of release 1.0's standard-cell area      2.0% of 873,269 um2 (routed)
-distance on release 1.0's placement            97 um median, 217 um largest
-=============================================  =================================
+=============================================  ================================  ================================
+Figure                                         Release 1.1                       Release 2.0
+=============================================  ================================  ================================
+source placement                               release 1.0, detailed             2.0 without spares, global
+clusters                                       74                                69
+spare cells and tie cells                      1,110 and 296                     1,035 and 276
+REVISION pairs                                 24                                24
+spare area                                     17,494 um2                        16,324 um2
+share of the source's standard-cell area       2.0% of 873,269 um2 (routed)      2.2% of 741,868 um2 (placed)
+distance on the source placement               97 um median, 217 um largest      96 um median, 216 um largest
+=============================================  ================================  ================================
 
 A layout is held to 250 um, which leaves 25 um for the cells that placement moves from run to run.
 
@@ -310,10 +345,11 @@ REVISION group
 
 Every REVISION bit is driven by a tie cell of its own (``u_regs.g_revision[N].g_tie.u_tie``). The plan puts
 the 24 ties in four rows of six at the centre of the read data registers that they reach
-(``u_regs.response_rdata[23:0]``, at (1,387.9, 1,358.1) um in release 1.0). The group's lower left corner is at
-(1,367.04, 1,349.46) um and it is 42.24 x 15.12 um. Bit N sits in row N div 6 and column N mod 6, with a tie of
-the other value (``spare_revision_N``) abutting it on the east and one free pair width before the next pair. A
-new METAL value moves the load of each changed bit from its tie to ``spare_revision_N``, and nothing else.
+(``u_regs.response_rdata[23:0]``, at (1,553.2, 1,281.0) um on the source placement of release 2.0). The group's
+lower left corner is at (1,532.16, 1,273.86) um and it is 42.24 x 15.12 um. Bit N sits in row N div 6 and
+column N mod 6, with a tie of the other value (``spare_revision_N``) abutting it on the east and one free pair
+width before the next pair. A new METAL value moves the load of each changed bit from its tie to
+``spare_revision_N``, and nothing else.
 
 In the flow
 ~~~~~~~~~~~
@@ -347,6 +383,10 @@ a table of these figures and ends with a PASS or FAIL line. After a metal ECO, `
 spares in use instead of refusing them. ``make check-spares-fails`` runs the check on a copy damaged by
 ``tests/cases/spares_bad.tcl``, which moves one spare by ten sites and removes another, and passes only when
 the check names both.
+
+On the layout of release 2.0 (run ``signoff_2_0``) the check passes with 69 clusters and 24 REVISION pairs as
+planned and none in use. The spares take 2.13% of the other standard cells (765,880 um2), and the logic cell
+farthest from a cluster lies 228.1 um away, against 250 um. The damaged copy is refused with both cells named.
 
 Tie cells
 ---------
@@ -394,6 +434,21 @@ they now share 641 ties, which saves 27,078 um2 (3.6% of the standard-cell area)
 buffers in both runs. When the script ends every load lies within 30 um of its tie. Detailed placement then moves
 the registers by a few microns, and 57 of the 641 ties ended with a load beyond 30 um, the farthest at 43.6 um.
 The largest tie net reads 83 fF at slow on the placement estimate (19 fF without the script), far below the limit.
+
+The layout of release 2.0 (run ``signoff_2_0``) gives the script's own lines in ``3_4_place_resized.log``:
+
+.. code-block:: text
+
+   [INFO FLW-0882] sg13g2_tiehi: 3245 before, 494 after.
+   [INFO FLW-0882] sg13g2_tielo: 1451 before, 445 after.
+   [INFO FLW-0883] Shared ties: 34081.7 um2 of tie cells before, 6814.9 after, 615 ties placed, 3757 removed,
+                   largest fanout 8, farthest load 29.99 um, 1512 SRAM pins and 2857 flop resets on shared ties.
+
+The counts include 324 ties that stay as they are (276 in the 69 spare clusters, the 24 REVISION ties and their
+twins). The other 4,372 loads, the same as in the trial, now share 615 ties, which saves 27,267 um2. On the
+final layout 69 of the 615 shared ties have a load beyond 30 um (71 after detailed placement), the farthest at
+42.7 um, and the largest tie net reads 84.5 fF at slow on sign-off's parasitics (a tie on working-set bank 1's
+pins), against 300 fF.
 
 Checks
 ------

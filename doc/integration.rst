@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-The canceller is delivered as one flat hard block, ``hic``, for the IHP SG13G2 PDK. It measures 2,581.92 x
-1,844.64 um, holds seven kit SRAMs, and runs on a 100 MHz core clock ``clk`` and an asynchronous 50 MHz APB
-clock ``pclk``. Its signal pins sit on the four edges by interface, its supply pins are TopMetal1 straps across
-the whole block, and TopMetal2 is left to the chip grid. What the ports do is specified in the interface
-document. Figures that depend on the layout come from run ``signoff_1_1``, the layout of release 1.1, and each
-table that holds them names that run. That layout passes sign-off at every corner and in both modes.
+The canceller is delivered as one flat hard block, ``hic``, for the IHP SG13G2 PDK. It measures
+2,529.12 x 1,806.84 um, holds seven kit SRAMs, and runs on a 100 MHz core clock ``clk`` and an asynchronous 50 MHz
+APB clock ``pclk``. Its signal pins sit on the four edges by interface, its supply pins are TopMetal1 straps across
+the whole block, and TopMetal2 is left to the chip grid. What the ports do is specified in the interface document.
+Figures that depend on the layout come from run ``signoff_2_0``, the layout of release 2.0, and each table that
+holds them names that run. That layout passes sign-off at every corner and in both modes. Release 2.0 has new base
+layers and a smaller outline than release 1.1 (2,581.92 x 1,844.64 um), so a chip that placed 1.1 must take the new
+abstract, pins and supply straps.
 
 Outline and placement
 ---------------------
@@ -27,7 +29,7 @@ they are evenly spaced with no other pin between them. The flow places each pin 
 within its edge's window, so buses do not follow bit order.
 
 The tables of this section and the supply table under Supply and IR drop were printed from the abstract of run
-``signoff_1_1`` (release 1.1) by::
+``signoff_2_0`` (release 2.0) by::
 
     python3 scripts/pin_map.py build/views/hic.lef
 
@@ -39,33 +41,33 @@ West edge (27 pins)
 ================  ====  ======  ============  ===========  ==========
 Pins              Dir.  Layer   y first (um)  y last (um)  Pitch (um)
 ================  ====  ======  ============  ===========  ==========
-``sample_q[6]``   in    Metal3  602.70
-``sample_i[10]``  in    Metal3  603.54
-``sample_q[2]``   in    Metal3  604.38
-``sample_q[3]``   in    Metal3  605.22
-``sample_i[11]``  in    Metal3  606.06
-``sample_i[8]``   in    Metal3  606.90
-``sample_i[9]``   in    Metal3  609.42
-``sample_i[5]``   in    Metal3  610.26
-``sample_i[6]``   in    Metal3  611.94
-``sample_i[1]``   in    Metal3  616.14
-``sample_q[4]``   in    Metal3  616.98
-``sample_q[1]``   in    Metal3  617.82
-``sample_i[4]``   in    Metal3  618.66
-``sample_q[0]``   in    Metal3  621.18
-``sample_i[0]``   in    Metal3  622.02
-``sample_i[3]``   in    Metal3  625.38
-``sample_i[2]``   in    Metal3  627.90
-``sample_i[7]``   in    Metal3  628.74
-``sample_q[8]``   in    Metal3  647.22
-``sample_q[9]``   in    Metal3  655.62
-``sample_q[11]``  in    Metal3  658.14
-``sample_q[10]``  in    Metal3  667.38
-``sample_q[5]``   in    Metal3  675.78
-``sample_q[7]``   in    Metal3  676.62
-``symbol_start``  in    Metal3  726.18
-``sample_valid``  in    Metal3  727.02
-``sample_ready``  out   Metal3  744.66
+``sample_i[11]``  in    Metal3  683.34
+``sample_i[5]``   in    Metal3  684.18
+``sample_i[6]``   in    Metal3  685.02
+``sample_q[11]``  in    Metal3  685.86
+``sample_i[1]``   in    Metal3  686.70
+``sample_q[1]``   in    Metal3  687.54
+``sample_q[6]``   in    Metal3  688.38
+``sample_q[3]``   in    Metal3  689.22
+``sample_q[8]``   in    Metal3  690.06
+``sample_i[2]``   in    Metal3  690.90
+``sample_q[7]``   in    Metal3  691.74
+``sample_q[4]``   in    Metal3  692.58
+``sample_i[7]``   in    Metal3  693.42
+``sample_q[0]``   in    Metal3  694.26
+``sample_q[5]``   in    Metal3  695.10
+``sample_i[4]``   in    Metal3  695.94
+``sample_i[3]``   in    Metal3  696.78
+``sample_q[2]``   in    Metal3  697.62
+``sample_q[10]``  in    Metal3  698.46
+``sample_i[0]``   in    Metal3  700.14
+``sample_i[8]``   in    Metal3  700.98
+``sample_i[9]``   in    Metal3  708.54
+``sample_i[10]``  in    Metal3  709.38
+``sample_q[9]``   in    Metal3  710.22
+``sample_ready``  out   Metal3  794.22
+``symbol_start``  in    Metal3  795.06
+``sample_valid``  in    Metal3  795.90
 ================  ====  ======  ============  ===========  ==========
 
 East edge (45 pins)
@@ -74,51 +76,51 @@ East edge (45 pins)
 =================  ====  ======  ============  ===========  ==========
 Pins               Dir.  Layer   y first (um)  y last (um)  Pitch (um)
 =================  ====  ======  ============  ===========  ==========
-``bin_index[6]``   out   Metal3  803.46
-``bin_valid``      out   Metal3  869.82
-``bin_index[2]``   out   Metal3  870.66
-``bin_index[3]``   out   Metal3  878.22
-``bin_index[0]``   out   Metal3  885.78
-``bin_index[8]``   out   Metal3  886.62
-``bin_index[5]``   out   Metal3  887.46
-``bin_index[1]``   out   Metal3  888.30
-``bin_index[4]``   out   Metal3  889.98
-``bin_ready``      in    Metal3  898.38
-``bin_index[9]``   out   Metal3  903.42
-``bin_i[14]``      out   Metal3  915.18
-``bin_i[0]``       out   Metal3  921.06
-``bin_index[10]``  out   Metal3  921.90
-``bin_i[2]``       out   Metal3  922.74
-``bin_index[7]``   out   Metal3  923.58
-``bin_q[0]``       out   Metal3  924.42
-``bin_q[2]``       out   Metal3  925.26
-``bin_q[14]``      out   Metal3  926.10
-``bin_i[7]``       out   Metal3  929.46
-``bin_q[7]``       out   Metal3  930.30
-``bin_q[9]``       out   Metal3  937.02
-``bin_i[4]``       out   Metal3  940.38
-``bin_i[9]``       out   Metal3  952.14
-``bin_i[15]``      out   Metal3  952.98
-``bin_q[13]``      out   Metal3  953.82
-``bin_q[6]``       out   Metal3  954.66
-``bin_i[6]``       out   Metal3  956.34
-``bin_q[15]``      out   Metal3  957.18
-``bin_i[13]``      out   Metal3  959.70
-``bin_i[8]``       out   Metal3  966.42
-``bin_i[1]``       out   Metal3  969.78
-``bin_i[3]``       out   Metal3  970.62
-``bin_q[3]``       out   Metal3  977.34
-``bin_q[8]``       out   Metal3  978.18
-``bin_q[1]``       out   Metal3  980.70
-``bin_i[10]``      out   Metal3  988.26
-``bin_q[4]``       out   Metal3  989.10
-``bin_q[5]``       out   Metal3  1,003.38
-``bin_q[10]``      out   Metal3  1,007.58
-``bin_q[11]``      out   Metal3  1,008.42
-``bin_i[5]``       out   Metal3  1,010.94
-``bin_i[11]``      out   Metal3  1,011.78
-``bin_q[12]``      out   Metal3  1,018.50
-``bin_i[12]``      out   Metal3  1,022.70
+``bin_i[13]``      out   Metal3  643.02
+``bin_index[7]``   out   Metal3  652.26
+``bin_index[5]``   out   Metal3  653.10
+``bin_index[6]``   out   Metal3  653.94
+``bin_index[8]``   out   Metal3  654.78
+``bin_index[9]``   out   Metal3  655.62
+``bin_q[15]``      out   Metal3  656.46
+``bin_valid``      out   Metal3  657.30
+``bin_index[0]``   out   Metal3  658.98
+``bin_index[1]``   out   Metal3  659.82
+``bin_index[10]``  out   Metal3  660.66
+``bin_q[1]``       out   Metal3  665.70
+``bin_ready``      in    Metal3  675.78
+``bin_index[4]``   out   Metal3  676.62
+``bin_i[1]``       out   Metal3  682.50
+``bin_index[3]``   out   Metal3  683.34
+``bin_index[2]``   out   Metal3  685.02
+``bin_i[14]``      out   Metal3  686.70
+``bin_q[14]``      out   Metal3  697.62
+``bin_i[15]``      out   Metal3  703.50
+``bin_i[12]``      out   Metal3  707.70
+``bin_i[2]``       out   Metal3  708.54
+``bin_i[8]``       out   Metal3  709.38
+``bin_i[10]``      out   Metal3  710.22
+``bin_q[11]``      out   Metal3  711.06
+``bin_q[13]``      out   Metal3  711.90
+``bin_q[2]``       out   Metal3  713.58
+``bin_i[0]``       out   Metal3  719.46
+``bin_q[12]``      out   Metal3  722.82
+``bin_q[10]``      out   Metal3  726.18
+``bin_q[0]``       out   Metal3  729.54
+``bin_i[11]``      out   Metal3  734.58
+``bin_i[3]``       out   Metal3  753.06
+``bin_q[8]``       out   Metal3  755.58
+``bin_q[7]``       out   Metal3  757.26
+``bin_q[3]``       out   Metal3  763.98
+``bin_q[9]``       out   Metal3  770.70
+``bin_i[5]``       out   Metal3  771.54
+``bin_i[9]``       out   Metal3  772.38
+``bin_q[5]``       out   Metal3  775.74
+``bin_i[6]``       out   Metal3  779.94
+``bin_i[4]``       out   Metal3  781.62
+``bin_i[7]``       out   Metal3  784.14
+``bin_q[4]``       out   Metal3  791.70
+``bin_q[6]``       out   Metal3  801.78
 =================  ====  ======  ============  ===========  ==========
 
 North edge (77 pins)
@@ -127,16 +129,46 @@ North edge (77 pins)
 ====================  ====  ======  ============  ===========  ==========
 Pins                  Dir.  Layer   x first (um)  x last (um)  Pitch (um)
 ====================  ====  ======  ============  ===========  ==========
-``apb_addr[1:7]``     in    Metal2  1,660.32      1,666.08     0.96
+``apb_rdata[22]``     out   Metal2  1,660.32
+``apb_rdata[27]``     out   Metal2  1,661.28
+``apb_addr[3]``       in    Metal2  1,662.24
+``apb_addr[4]``       in    Metal2  1,663.20
+``apb_rdata[1]``      out   Metal2  1,664.16
+``apb_rdata[24]``     out   Metal2  1,665.12
+``apb_rdata[4]``      out   Metal2  1,666.08
 ``apb_enable``        in    Metal2  1,667.04
-``apb_rdata[0]``      out   Metal2  1,668.00
-``apb_rdata[10:19]``  out   Metal2  1,668.96      1,677.60     0.96
-``apb_rdata[1]``      out   Metal2  1,678.56
-``apb_rdata[20:29]``  out   Metal2  1,679.52      1,688.16     0.96
-``apb_rdata[2]``      out   Metal2  1,689.12
-``apb_rdata[30]``     out   Metal2  1,690.08
-``apb_rdata[31]``     out   Metal2  1,691.04
-``apb_rdata[3:9]``    out   Metal2  1,692.00      1,697.76     0.96
+``apb_addr[7]``       in    Metal2  1,668.00
+``apb_addr[0]``       in    Metal2  1,668.96
+``apb_rdata[25]``     out   Metal2  1,669.92
+``apb_rdata[10]``     out   Metal2  1,670.88
+``apb_rdata[15]``     out   Metal2  1,671.84
+``apb_rdata[16]``     out   Metal2  1,672.80
+``apb_rdata[0]``      out   Metal2  1,673.76
+``apb_rdata[26]``     out   Metal2  1,674.72
+``apb_addr[1]``       in    Metal2  1,675.68
+``apb_rdata[29]``     out   Metal2  1,676.64
+``apb_rdata[23]``     out   Metal2  1,677.60
+``apb_rdata[17]``     out   Metal2  1,678.56
+``apb_rdata[11]``     out   Metal2  1,679.52
+``apb_addr[6]``       in    Metal2  1,680.48
+``apb_rdata[18]``     out   Metal2  1,681.44
+``apb_rdata[21]``     out   Metal2  1,682.40
+``apb_addr[5]``       in    Metal2  1,683.36
+``apb_rdata[13]``     out   Metal2  1,684.32
+``apb_rdata[12]``     out   Metal2  1,685.28
+``apb_rdata[30]``     out   Metal2  1,686.24
+``apb_rdata[28]``     out   Metal2  1,687.20
+``apb_addr[2]``       in    Metal2  1,688.16
+``apb_rdata[31]``     out   Metal2  1,689.12
+``apb_rdata[19]``     out   Metal2  1,690.08
+``apb_rdata[2]``      out   Metal2  1,691.04
+``apb_rdata[20]``     out   Metal2  1,692.00
+``apb_rdata[3]``      out   Metal2  1,692.96
+``apb_rdata[8]``      out   Metal2  1,693.92
+``apb_rdata[14]``     out   Metal2  1,694.88
+``apb_rdata[5]``      out   Metal2  1,695.84
+``apb_rdata[7]``      out   Metal2  1,696.80
+``apb_rdata[6]``      out   Metal2  1,697.76
 ``apb_ready``         out   Metal2  1,698.72
 ``apb_sel``           in    Metal2  1,699.68
 ``apb_slverr``        out   Metal2  1,700.64
@@ -146,8 +178,8 @@ Pins                  Dir.  Layer   x first (um)  x last (um)  Pitch (um)
 ``apb_wdata[20:23]``  in    Metal2  1,713.12      1,716.00     0.96
 ``apb_wdata[2:9]``    in    Metal2  1,716.96      1,723.68     0.96
 ``apb_write``         in    Metal2  1,724.64
-``apb_addr[0]``       in    Metal2  1,725.60
-``apb_wdata[31:24]``  in    Metal2  2,127.84      2,134.56     0.96
+``apb_rdata[9]``      out   Metal2  1,725.60
+``apb_wdata[31:24]``  in    Metal2  2,075.04      2,081.76     0.96
 ====================  ====  ======  ============  ===========  ==========
 
 South edge (22 pins)
@@ -156,21 +188,19 @@ South edge (22 pins)
 =================  ====  ======  ============  ===========  ==========
 Pins               Dir.  Layer   x first (um)  x last (um)  Pitch (um)
 =================  ====  ======  ============  ===========  ==========
-``scan_in[1]``     in    Metal2  800.16
-``clk``            in    Metal2  801.12
-``scan_en``        in    Metal2  802.08
-``scan_in[2]``     in    Metal2  807.84
-``scan_in[3]``     in    Metal2  936.48
-``scan_in[4]``     in    Metal2  1,073.76
-``pclk``           in    Metal2  1,140.96
-``test_mode``      in    Metal2  1,141.92
-``scan_out[7:0]``  out   Metal2  1,142.88      1,149.60     0.96
-``scan_in[7]``     in    Metal2  1,150.56
-``scan_in[6]``     in    Metal2  1,151.52
-``scan_in[0]``     in    Metal2  1,152.48
-``rst_n``          in    Metal2  1,153.44
-``scan_in[5]``     in    Metal2  1,154.40
-``presetn``        in    Metal2  1,155.36
+``scan_in[2]``     in    Metal2  800.16
+``scan_in[1]``     in    Metal2  801.12
+``clk``            in    Metal2  802.08
+``scan_en``        in    Metal2  803.04
+``scan_in[3]``     in    Metal2  922.08
+``scan_in[4]``     in    Metal2  1,064.16
+``pclk``           in    Metal2  1,088.16
+``test_mode``      in    Metal2  1,089.12
+``scan_out[7:0]``  out   Metal2  1,090.08      1,096.80     0.96
+``scan_in[7:5]``   in    Metal2  1,097.76      1,099.68     0.96
+``scan_in[0]``     in    Metal2  1,100.64
+``rst_n``          in    Metal2  1,101.60
+``presetn``        in    Metal2  1,102.56
 =================  ====  ======  ============  ===========  ==========
 
 Supply and IR drop
@@ -188,10 +218,10 @@ Supply pins
 =======  =========  ======  ==========  ============  ===========  ==========  ====================
 Net      Layer      Straps  Width (um)  x first (um)  x last (um)  Pitch (um)  y (um)
 =======  =========  ======  ==========  ============  ===========  ==========  ====================
-``VDD``  TopMetal1  34      4.00        66.78         2,561.58     75.60       0.00 to 1,844.64
-``VSS``  TopMetal1  34      4.00        28.98         2,523.78     75.60       0.00 to 1,844.64
-``VSS``  TopMetal1  1       4.00        810.86                                 1,484.91 to 1,833.93
-``VSS``  TopMetal1  1       4.00        1,864.22                               10.71 to 405.09
+``VDD``  TopMetal1  33      4.00        66.78         2,485.98     75.60       0.00 to 1,806.84
+``VSS``  TopMetal1  33      4.00        28.98         2,448.18     75.60       0.00 to 1,806.84
+``VSS``  TopMetal1  1       4.00        810.86                                 1,447.11 to 1,796.13
+``VSS``  TopMetal1  1       4.00        1,814.06                               10.71 to 405.09
 =======  =========  ======  ==========  ============  ===========  ==========  ====================
 
 Chip grid and feed points
@@ -207,12 +237,12 @@ Chip grid over the block                       ``VDD``               ``VSS``
 =============================================  ====================  ====================
 TopMetal2 strap centres, y from the bottom     45 um + n x 180 um    135 um + n x 180 um
 straps over the block                          10 (n = 0 to 9)       10 (n = 0 to 9)
-feed points (crossings of the same net)        340                   344
+feed points (crossings of the same net)        330                   334
 =============================================  ====================  ====================
 
 The feed points are written to ``signoff/hic_sources.toml`` by ``make ir-sources``, which takes the pitch and
-offsets from the ``CHIP_GRID`` setting of the Makefile. The sign-off of run ``signoff_1_1`` fed its IR-drop
-analysis from these 340 and 344 points. For another chip grid we change that setting, write the points again
+offsets from the ``CHIP_GRID`` setting of the Makefile. The sign-off of run ``signoff_2_0`` fed its IR-drop
+analysis from these 330 and 334 points. For another chip grid we change that setting, write the points again
 and rerun sign-off.
 
 IR-drop budget
@@ -226,10 +256,10 @@ points, against the locked 2.5%. The configuration cannot hold a tighter bar on 
 limits already set, so the 0.5% share rests on the measured figure below.
 
 =============================================  ====================  ====================
-Static IR drop, run ``signoff_1_1``            ``VDD``               ``VSS``
+Static IR drop, run ``signoff_2_0``            ``VDD``               ``VSS``
 =============================================  ====================  ====================
-power of the sign-off workload                 17.5 mW               17.5 mW
-worst drop                                     0.023% (0.28 mV)      0.032% (0.39 mV)
+power of the sign-off workload                 17.1 mW               17.1 mW
+worst drop                                     0.026% (0.31 mV)      0.032% (0.39 mV)
 block's share                                  0.5% (6 mV)           0.5% (6 mV)
 =============================================  ====================  ====================
 
@@ -260,30 +290,29 @@ the early and late paths under the 5% derates. Shift mode gives the same figures
 without changing the tree.
 
 =================================================  =========  =========  =========  ==========
-Clock arrival, run ``signoff_1_1``                 slow (ns)  typ (ns)   fast (ns)  Limit (ns)
+Clock arrival, run ``signoff_2_0``                 slow (ns)  typ (ns)   fast (ns)  Limit (ns)
 =================================================  =========  =========  =========  ==========
-``clk`` register mean, ideal edge (chip SDCs)      1.792      1.137      0.764
-``pclk`` register mean, ideal edge (chip SDCs)     1.264      0.819      0.569
-``clk`` register mean behind a ``sg13g2_buf_4``    1.869      1.183      0.792
-``clk`` earliest sink                              1.607      1.015      0.686
-``clk`` latest sink                                2.157      1.374      0.936      2.7
-``clk`` skew                                       0.550      0.359      0.251      0.6
-``clk`` SRAM clock pins, earliest                  1.655      1.041      0.699
-``clk`` SRAM clock pins, latest                    1.886      1.194      0.797
-``pclk`` earliest sink                             1.278      0.824      0.570
-``pclk`` latest sink                               1.443      0.930      0.639
+``clk`` register mean, ideal edge (chip SDCs)      1.808      1.145      0.768
+``pclk`` register mean, ideal edge (chip SDCs)     1.245      0.800      0.552
+``clk`` register mean behind a ``sg13g2_buf_4``    1.887      1.192      0.796
+``clk`` earliest sink                              1.650      1.039      0.698
+``clk`` latest sink                                2.144      1.354      0.901      2.7
+``clk`` skew                                       0.494      0.314      0.203      0.6
+``clk`` SRAM clock pins, earliest                  1.736      1.092      0.730
+``clk`` SRAM clock pins, latest                    1.910      1.206      0.805
+``pclk`` earliest sink                             1.251      0.802      0.554
+``pclk`` latest sink                               1.432      0.912      0.621
 =================================================  =========  =========  =========  ==========
 
-The first two rows are what ``scripts/views_corner.tcl`` measures for the views, with an ideal edge at the
-pin. The rows behind a ``sg13g2_buf_4`` are what ``make check-clock-tree`` measures, with the mode SDC's driving
-cell in front of the pin, which makes every arrival later by the same amount (0.077 ns for ``clk`` at slow)
-and leaves the skew alone. This layout meets the specification's insertion and skew limits at every corner and
-in both modes. Every SRAM clock pin has a leaf buffer of its own and lies within the registers' spread. The
-earliest sink is a configuration register, whose gate serves a few flops near the root, and the latest a lane
-tap at the far end of the front, which leaves 0.05 ns of the skew limit at the slow corner. The clock pin
-capacitance was measured on release 1.0 (0.0195, 0.0202 and 0.0212 pF for ``clk`` and 0.0199, 0.0206 and
-0.0215 pF for ``pclk`` at slow, typical and fast), and the clock pins and their first buffers are the same in
-release 1.1.
+The first two rows are what ``scripts/views_corner.tcl`` measures for the views, with an ideal edge at the pin. The
+rows behind a ``sg13g2_buf_4`` are what ``make check-clock-tree`` measures, with the mode SDC's driving cell in
+front of the pin, which makes every arrival later by the same amount (0.079 ns for ``clk`` at slow) and leaves the
+skew alone. This layout meets the specification's insertion and skew limits at every corner and in both modes.
+Every SRAM clock pin has a leaf buffer of its own and lies within the registers' spread. The earliest sink is a
+configuration register, whose gate serves a few flops near the root, and the latest a lane tap at the far end of
+the front, which leaves 0.106 ns of the skew limit at the slow corner (0.05 ns in release 1.1). The Liberty views
+give the clock pin capacitance as 0.0206, 0.0212 and 0.0221 pF for ``clk`` and 0.0205, 0.0211 and 0.0220 pF for
+``pclk`` at slow, typical and fast.
 
 The Liberty views carry the earliest and latest sink of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` (the rising values above), and every setup, hold and clock-to-output arc of a port
@@ -409,12 +438,12 @@ synchronizers. Each ``scan_out`` comes from an AND of its chain's last flop and 
 function. In function both ``scan_en`` and ``test_mode`` must be low.
 
 ======  ========  ================================  ============================
-Chain   Clock     Holds                             Flops, run ``signoff_1_1``
+Chain   Clock     Holds                             Flops, run ``signoff_2_0``
 ======  ========  ================================  ============================
 0       ``pclk``  the APB slave                     73
-1       ``clk``   westmost of seven strips          843
-2 to 6  ``clk``   the next strips, west to east     843 each
-7       ``clk``   eastmost strip                    839
+1       ``clk``   westmost of seven strips          833
+2 to 6  ``clk``   the next strips, west to east     833 each
+7       ``clk``   eastmost strip                    828
 ======  ========  ================================  ============================
 
 A full load takes as many shift cycles as the longest chain has flops. Every chain starts and ends near the
@@ -473,21 +502,22 @@ timing, at each corner      every setup, hold and clock-to-output arc against a 
 the fast view, and passes only when the check refuses the copy and names both.
 
 ================================================  ==============================
-``make check-views``, run ``signoff_1_1``         Result
+``make check-views``, run ``signoff_2_0``         Result
 ================================================  ==============================
 abstract                                          pass, 173 pins
-LVS netlist                                       pass, 58,097 instances
+LVS netlist                                       pass, 47,464 instances
 timing, each corner                               pass, 442 arcs
-largest arc difference                            2.19 ps (slow corner)
+largest arc difference                            1.78 ps (typical corner)
 ================================================  ==============================
 
 Revision and metal-only changes
 -------------------------------
 
 Software and testers read the layout's revision from REVISION at 0x30 (the interface document), which reads
-0x00010100 in release 1.1. The block carries 74 clusters of spare cells and a tie pair for each REVISION bit,
-so a fix after masks can be made in metal only (the metal-only ECO document). Such an ECO keeps the base layers,
-the outline, the pins and the clock tree, so the chip's floorplan and abstract stay as they are. Its timing
+0x00020000 in release 2.0 (0x00010100 in release 1.1). The block carries 69 clusters of spare cells and a tie
+pair for each REVISION bit, so a fix after masks can be made in metal only (the metal-only ECO document). Such
+an ECO keeps the base layers, the outline, the pins and the clock tree, so the chip's floorplan and abstract
+stay as they are. Its timing
 views, netlists, SPEF and GDS are rebuilt from the ECO's layout (``make eco-views``) and replace the release's.
 
 Not checked

@@ -55,8 +55,9 @@ Run                             Window
                                 exactly 69,120 cycles or the window would not line up.
 ==============================  ================================================================================
 
-Activity is annotated on 188,326 of 188,459 pins (99.93%) in every window of the layout of run ``signoff_1_1``
-(184,533 of 184,627 on run ``signoff_final``), and the script fails below 90% at either corner. The pins left
+Activity is annotated on 99.92% of the pins in every window of the layout of run ``signoff_2_0`` (188,326 of
+188,459 on run ``signoff_1_1`` and 184,533 of 184,627 on run ``signoff_final``), and the script fails below 90%
+at either corner. The pins left
 are the inputs of the antenna diodes. Every loaded net carries parasitics. The gate-level simulation has no
 delays, so glitches are not counted. The SRAM figures come from the kit's Liberty only, so they are estimates.
 
@@ -86,11 +87,10 @@ of the registers behind it. When the figure after traffic is above the idle one,
 Results
 -------
 
-Two layouts are measured, each with sign-off's SPEF of that layout at each corner. The first is the layout of
-run ``signoff_final`` (release 1.0). The second is the layout of release 1.1, run ``signoff_1_1``, which
-``make signoff`` built from a clean checkout of commit a1cc191. The script that measures it is of a later commit
-(c0df96b), run on that layout by hand.
-Figures are in mW.
+Three layouts are measured, each with sign-off's SPEF of that layout at each corner: run ``signoff_final`` (release
+1.0), run ``signoff_1_1`` (release 1.1, from commit a1cc191) and run ``signoff_2_0`` (release 2.0, from commit
+a1904ee). Release 2.0 was measured by its own ``make signoff``. Release 1.1 was measured by the script of a later
+commit (c0df96b), run on its layout by hand. Figures are in mW.
 
 ==================================  ==========  ========  ============  ========
 Layout and window                   Slow        Ratio     Typical       Ratio
@@ -101,14 +101,21 @@ Layout and window                   Slow        Ratio     Typical       Ratio
 ``signoff_1_1``, idle               1.714       11.71%    2.075         11.72%
 ``signoff_1_1``, after traffic      1.716       11.72%    2.076         11.72%
 ``signoff_1_1``, sustained          14.641                17.707
+``signoff_2_0``, idle               1.752       12.33%    2.124         12.35%
+``signoff_2_0``, after traffic      1.754       12.35%    2.125         12.35%
+``signoff_2_0``, sustained          14.210                17.201
 ==================================  ==========  ========  ============  ========
 
-At the slow corner, idle standard-cell power on the layout of run ``signoff_1_1`` is 11.71% of the sustained
-figure and 11.72% after traffic, against the specification's 15%, so the block meets the target in both cases.
-At 14.64 mW of sustained power the limit is 2.20 mW, which leaves 0.48 mW of margin to the idle figure. Release
-1.0 gives 11.77% and 11.78%. The ratio hardly moves with the corner because nearly all of both figures is
-dynamic power, which falls with the square of the supply in both alike. Leakage grows about four times at
-125 C, but at 0.050 mW it is still only 2.9% of the idle figure.
+At the slow corner, idle standard-cell power on the layout of run ``signoff_2_0`` is 12.33% of the sustained figure
+and 12.35% after traffic, against the specification's 15%, so the block meets the target in both cases. At 14.21 mW
+of sustained power the limit is 2.13 mW, which leaves 0.38 mW of margin to the idle figure. Release 1.1 gives
+11.71% and 11.72%, and release 1.0 11.77% and 11.78%. The ratio rose in release 2.0 from both ends. The sustained
+figure fell by 0.43 mW with the smaller logic (0.53 mW in the area record's trial layout), while the idle figure
+grew by 0.038 mW. That growth lies in the gated trees of the branches that stay enabled (0.396 against 0.353 mW at
+slow). The clock structure of release 2.0 puts the 71 registers that stay clocked under 14 gates, against 70 under
+17 in release 1.1, and the two largest of these gates drive 16 buffers each. The ratio hardly moves with the corner
+because nearly all of both figures is dynamic power, which falls with the square of the supply in both alike.
+Leakage grows about four times at 125 C, but at 0.045 mW it is still only 2.6% of the idle figure.
 
 The parts of each figure, run ``signoff_final``:
 
@@ -125,7 +132,7 @@ standard cells           1.733            14.726             2.099            17
 SRAMs                    0.026            2.190              0.004            2.808
 =======================  =======  ======  =========  ======  =======  ======  =========  ======
 
-and on the layout of run ``signoff_1_1``:
+on the layout of run ``signoff_1_1``:
 
 =======================  =======  ======  =========  ======  =======  ======  =========  ======
 Part                     Idle     Share   Sustained  Share   Idle     Share   Sustained  Share
@@ -140,9 +147,24 @@ standard cells           1.714            14.641             2.075            17
 SRAMs                    0.026            2.190              0.004            2.808
 =======================  =======  ======  =========  ======  =======  ======  =========  ======
 
-The two symbols of the workload window, measured apart, give 14.637 and 14.665 mW at slow on the layout of
-run ``signoff_1_1`` (14.722 and 14.751 mW on run ``signoff_final``), so the sustained figure does not depend on
-which symbol is taken.
+and on the layout of run ``signoff_2_0``:
+
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+Part                     Idle     Share   Sustained  Share   Idle     Share   Sustained  Share
+                         (slow)           (slow)             (typ)            (typ)
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+ungated clock tree       1.080    61.6%   1.120      7.9%    1.336    62.9%   1.385      8.1%
+gated clock trees        0.396    22.6%   2.773      19.5%   0.488    23.0%   3.446      20.0%
+registers                0.232    13.2%   5.404      38.0%   0.290    13.7%   6.330      36.8%
+combinational logic      0.000    0.0%    4.867      34.3%   0.000    0.0%    6.030      35.1%
+leakage                  0.045    2.6%    0.047      0.3%    0.010    0.5%    0.010      0.1%
+standard cells           1.752            14.210             2.124            17.201
+SRAMs                    0.026            2.191              0.004            2.810
+=======================  =======  ======  =========  ======  =======  ======  =========  ======
+
+The two symbols of the workload window, measured apart, give 14.213 and 14.227 mW at slow on the layout of
+run ``signoff_2_0`` (14.637 and 14.665 mW on run ``signoff_1_1``, 14.722 and 14.751 mW on run
+``signoff_final``), so the sustained figure does not depend on which symbol is taken.
 
 From release 1.1 on, the bench reads REVISION after every reset. The layout of release 1.0 has no such
 register, so every run of the present bench fails there at its first read. The idle and workload figures of run
@@ -157,38 +179,39 @@ Where the idle power goes
 Every gate of a unit stays off for the whole idle window, and no combinational cell switches. The idle figure
 is the free-running part of the trees and the few branches whose gate stays enabled:
 
-=======================================================  =====  ======  ======  =====  ======  ======
-\                                                        ``signoff_final``      ``signoff_1_1``
--------------------------------------------------------  ---------------------  ---------------------
-Cells (idle), power in mW                                Count  Slow    Typ     Count  Slow    Typ
-=======================================================  =====  ======  ======  =====  ======  ======
-buffers of the free-running trees (42 ``sg13g2_buf_8``)  52     0.902   1.096   52     0.878   1.066
-dummy loads and buffers that drive nothing               22     0.008   0.011   0      \-      \-
-clock gates on the root nets                             170    0.214   0.287   171    0.221   0.295
-buffers and nets below the gates that stay enabled       \-     0.344   0.425   \-     0.353   0.437
-registers behind the gates that stay enabled             70     0.228   0.286   70     0.228   0.286
-=======================================================  =====  ======  ======  =====  ======  ======
+==================================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+\                                                   ``signoff_final``    ``signoff_1_1``      ``signoff_2_0``
+--------------------------------------------------  -------------------  -------------------  -------------------
+Cells (idle), power in mW                           Count  Slow   Typ    Count  Slow   Typ    Count  Slow   Typ
+==================================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+buffers of the free-running trees                   52     0.902  1.096  52     0.878  1.066  52     0.886  1.074
+dummy loads and buffers that drive nothing          22     0.008  0.011  0      \-     \-     0      \-     \-
+clock gates on the root nets                        170    0.214  0.287  171    0.221  0.295  167    0.211  0.283
+buffers and nets below the gates that stay enabled  \-     0.344  0.425  \-     0.353  0.437  \-     0.396  0.488
+registers behind the gates that stay enabled        70     0.228  0.286  70     0.228  0.286  71     0.232  0.290
+==================================================  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-The gate row also holds the switching power of the gate outputs (0.013 mW at slow and 0.016 mW at typical on
-run ``signoff_final``, 0.016 and 0.020 mW on run ``signoff_1_1``), which the row below it counts as well, so
-the rows add up to slightly more than the idle figure.
+The buffers of the free-running trees are 42 ``sg13g2_buf_8`` and 10 ``sg13g2_buf_16`` in every layout. The
+gate row also holds the switching power of the gate outputs (0.013 mW at slow and 0.016 mW at typical on run
+``signoff_final``, 0.016 and 0.020 mW on run ``signoff_1_1``), which the row below it counts as well, so the
+rows add up to slightly more than the idle figure.
 
-After traffic the same gates stay open (15 on run ``signoff_final``, 17 on run ``signoff_1_1``) and every other
-gate stays closed for the whole window, as in the idle run, so no state of the stopped symbol keeps a unit
-clocked. The two idle figures differ by 0.002 mW at slow, in leakage and in the internal power of the
-registers, which both depend on the values that the registers hold.
+After traffic the same gates stay open (15 on run ``signoff_final``, 17 on run ``signoff_1_1`` and 14 on run
+``signoff_2_0``) and every other gate stays closed for the whole window, as in the idle run, so no state of the
+stopped symbol keeps a unit clocked. The two idle figures differ by 0.002 mW at slow, in leakage and in the
+internal power of the registers, which both depend on the values that the registers hold.
 
 .. image:: images/hic_clock_tree.png
    :width: 640
 
-The picture shows the clock nets of the layout of run ``signoff_1_1``, with the free-running trees in red,
+The picture shows the clock nets of the layout of run ``signoff_2_0``, with the free-running trees in red,
 the gated trees in blue and the gates in black. The red part is the root chain from the clock pins on the south
 edge and the H-tree of root nets that feeds the gates.
 
-The 70 registers that stay clocked are state that must see every cycle, so that a sample or a transfer can be
-taken at once. They are spread over the sequencer, the input stage, the engine's control, the configuration
-registers, the bin output and the APB handshake. In run ``signoff_eco`` the idle figure was 6.105 mW, and three
-changes brought it down:
+The 71 registers that stay clocked (70 in releases 1.0 and 1.1) are state that must see every cycle, so that a
+sample or a transfer can be taken at once. They are spread over the sequencer, the input stage, the engine's
+control, the configuration registers, the bin output and the APB handshake. In run ``signoff_eco`` the idle figure
+was 6.105 mW, and three changes brought it down:
 
 * Every register now sits one gate below the root, with the same three buffers below each gate. The tree
   builder then has no shallow branches to pad, whereas the nested gates of run ``signoff_eco`` left 224
@@ -207,32 +230,37 @@ The figures of run ``signoff_eco`` and the three changes are at the typical corn
 Figures for integration
 -----------------------
 
-The table gives the block's whole power per mode at the typical corner on the layout of run ``signoff_final``,
+The table gives the block's whole power per mode at the typical corner on the layout of run ``signoff_2_0``,
 standard cells and SRAMs together, and the current it draws from the 1.20 V supply.
 
 =========================================  ==========  ============  ==============================
 Mode                                       Power (mW)  Current (mA)  Source
 =========================================  ==========  ============  ==============================
-idle (configured, enabled, no samples)     2.10        1.8           measured
-reception at 744,187.5 samples/s           6.51        5.4           estimate
-sustained, a sample every 32 cycles        20.6        17.2          measured
+idle (configured, enabled, no samples)     2.13        1.8           measured
+reception at 744,187.5 samples/s           6.39        5.3           estimate
+sustained, a sample every 32 cycles        20.0        16.7          measured
 scan shift at 25 MHz                       \-          \-            not measured
 =========================================  ==========  ============  ==============================
 
 The reception figure is derived, not simulated. At the specified input rate a sample arrives every 134.37
 cycles, so a symbol lasts 290,249 cycles instead of 69,120. The gated units do the same work for each symbol at
-any rate, so we spread the workload's energy above idle over the longer symbol. That energy is 10.86 uJ a symbol
+any rate, so we spread the workload's energy above idle over the longer symbol. That energy is 10.42 uJ a symbol
 in the standard cells and 1.94 uJ in the SRAMs, and the reception power is
 
     P = P(idle) + (P(sustained) - P(idle)) x 69,120 / 290,249
 
-which gives 5.84 mW in the standard cells and 0.67 mW in the SRAMs. The decimator delivers samples at this rate,
+which gives 5.71 mW in the standard cells and 0.67 mW in the SRAMs. The decimator delivers samples at this rate,
 so this is the figure to budget for digital reception. The sustained figure is the worst case, in which
 samples arrive as fast as the block takes them.
 
+On the layout of run ``signoff_final`` (release 1.0) the same modes drew 2.10, 6.51 and 20.6 mW. Sign-off's own
+power check takes the activity of the whole workload run at typical, start-up included, and reads 17.06 mW for
+the block with 4.41 mW of it in the clock network on run ``signoff_2_0`` (17.50 and 4.15 mW on run
+``signoff_1_1``). That is the power behind the IR-drop figure of the integration notes.
+
 In shift mode ``scan_en`` opens every clock gate and both clocks run at 25 MHz, so all flops and both trees
 toggle. That mode is used only on the tester. The table holds the leakage at 25 C. At 125 C the standard cells
-leak about 0.05 mW, as the results above give.
+leak about 0.045 mW, as the results above give.
 
 Repeating the measurement
 -------------------------

@@ -593,11 +593,11 @@ to 42,594 logic cells at ``LANES = 1``, flat and without the buffers that ABC ad
 ``runs/unit_count.rst``). Of the 11,594 cells over the plan, the lane accounts for 3,975 (12,975 against the
 9,000 of the first estimate) and the host-band prefilter, which the first estimate did not have, for 6,307. The
 other 1,312 are spread over the units. One lane is the count nearest the plan, and every size, outline and power
-figure of the block is for it. Release 2.0 takes the flat count down to 37,766 logic cells (the area record's
-synthesis of the same changes), which is still 22% over the plan. Its synthesis also maps the buffers that ABC
-adds back to plain connections, except on the REVISION tie nets, because the floorplan removed all of them
-before placement anyway. Sign-off counts the synthesized netlist against a bar of 1.5 times the locked 62,000
-cells, and that netlist holds 37,875 cells in place of release 1.1's 89,766.
+figure of the block is for it. Release 2.0 takes the flat count down to 37,370 logic cells (sign-off's count in
+run ``signoff_2_0``), which is still 21% over the plan. Its synthesis also maps the buffers that ABC adds back
+to plain connections, except on the REVISION tie nets, because the floorplan removed all of them before
+placement anyway. Sign-off counts the synthesized netlist against a bar of 1.5 times the locked 62,000 cells,
+and that netlist holds 37,479 cells in place of release 1.1's 89,766.
 
 Canceller gain. A tap of 16,384 is a gain of one, so the equalizer's response is ``W = sum of w[k] *
 exp(-j*2*pi*f*k/2048) / 2**14``, and the tap job returns ``V = W * 2**(13 - n_h)`` after placing tap ``k`` at
