@@ -1,6 +1,83 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the layout of run ``signoff_2_0``: ``make signoff`` from a clean clone of commit ``1f789c7``
+with an empty ``build/``. Sign-off ended SIGNOFF PASS with 29 checks passed, the frozen testbench passed at
+``LANES`` 2 and 3 and on the close-strobes case, every own check passed along with the bad input that it must
+refuse, and the proof ECO signed off on the frozen base layers. The release bars (``signoff run
+signoff/hic.toml --release``, run ``signoff_2_0_release`` from commit ``3c561c8``) ended SIGNOFF PASS with 30
+checks. ``git checkout 1f789c7 && make signoff`` rebuilds it into an empty ``build/``.
+
+An earlier ``make signoff`` from commit ``a1904ee`` (run ``candidate_2_0``) built the same layout, with
+the same database at every stage, and passed sign-off and the own checks, but its proof ECO stopped at the tie
+swap. The stage took the last candidate tie in place of the nearest, which on this layout lay 51.66 um away.
+Commit ``1f789c7`` mends the stage and leaves the RTL, the flow and the layout as they are.
+
+Release 2.0 keeps the function of release 1.1 bit for bit, every target of the specification and both modes,
+and takes back area on new base layers. REVISION reads 0x020000. The testbench and its workload, strobes,
+configuration and reset cases are those of release 1.1 unchanged, and only the REVISION plusargs that
+``design.json`` gives every run moved to 2, 0 and 0. The area record of release 1.1 (``runs/area_1_1.rst``)
+measured each RTL change before it was taken.
+
+=====================================================  ==============================================================
+Change                                                 Where
+=====================================================  ==============================================================
+one complex multiplier a lane for the filter pass      ``rtl/hic_lane.sv``, ``rtl/hic_equalizer.sv``, the
+and the update term, with tap k's loop in cycle        specification's slot schedule
+19 + k through a read mux of its own
+the canceller's products on the butterfly's twiddle    ``rtl/hic_canceller.sv``, ``rtl/hic_butterfly.sv``,
+multiplier, in an exact mode (latency 23,829 cycles)   ``rtl/hic_twiddle.sv``, ``rtl/hic_engine.sv``
+the prefilter's one-hot pair select and 14-bit         ``rtl/hic_prefilter.sv``
+coefficients, with an assertion on every read
+input stage: a strobe's drop travels with the open     ``rtl/hic_input.sv``, ``tests/unit/run_close_strobes.sh``,
+of the symbol that it drops, so strobes on close       ``make bench-close-strobes`` (review finding V1)
+samples no longer lock the block up
+synthesis maps ABC's buffers to plain connections      ``flow/synth.tcl``
+shared tie cells, at most eight loads within 30 um     ``flow/ties.tcl``, Tie cells in ``doc/floorplan.rst``
+capture flops moved to their SRAM pins after global    ``flow/capture.tcl``, Capture flops in ``doc/floorplan.rst``
+placement
+outline 2,529.12 x 1,806.84 um from the measured       ``flow/config.mk``, ``flow/spare_plan.csv``, Outline and
+area, and a spare plan of 69 clusters for it           Spare cells in ``doc/floorplan.rst``
+the proof ECO made again against 2.0 (METAL 0 to 1)    ``eco/revision_metal1/`` (review finding A1)
+=====================================================  ==============================================================
+
+The proof ECO ``revision_metal1``, made again against 2.0, ran on this layout as the last step of ``make
+signoff`` (``make eco-synth eco eco-signoff ECO=eco/revision_metal1``, run ``eco_2_0``). It swapped REVISION bit
+0 to the ``sg13g2_tiehi`` 1.92 um away and put two spare inverters of one cluster in series between two named
+registers, and 5 nets were routed again. Its sign-off ended SIGNOFF PASS with 31 checks: 0 changes in the base
+layers, placement, pins, outline and clock tree, 12 nets changed, setup +0.362 ns at slow and hold +0.038 ns at
+fast, 0 DRC markers, and the gate-level bench passing with REVISION at 0x020001. It is not a release. Release
+2.0 is the layout before it, so that its masks carry REVISION 0x020000.
+
+Figures of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are sign-off's, except the idle power (``make idle-power``) and the clock insertion and skew
+(``make check-clock-tree``), which the own checks measured on the same layout.
+
+===============================================  ==============================  ==============================
+Figure                                           Release 1.1 (``signoff_1_1``)   Release 2.0 (``signoff_2_0``)
+===============================================  ==============================  ==============================
+logic cells, synthesized cells                   43,707, 89,766                  37,370, 37,479
+standard-cell area, utilization                  891,369 um2, 51.5%              782,204 um2, 51.2%
+die                                              2,581.92 x 1,844.64 um          2,529.12 x 1,806.84 um
+                                                 (4,762,713 um2)                 (4,569,715 um2)
+setup at slow, typical and fast (ns)             +0.231, +3.80, +4.45            +0.362, +3.87, +4.37
+setup in shift at slow (ns)                      +4.54                           +5.05
+hold at slow, typical and fast (ns)              +0.213, +0.093, +0.019          +0.152, +0.079, +0.038
+port skew (ns)                                   0.219                           0.160
+clock insertion and skew at slow (ns)            2.16, 0.55                      2.14, 0.49
+latency (cycles)                                 23,827                          23,829
+idle power at slow, plain and after traffic      11.71%, 11.72%                  12.33%, 12.35%
+power on the sign-off workload, typical (mW)     17.50 (4.15 clock)              17.06 (4.41 clock)
+static IR drop                                   0.032% (0.39 mV)                0.032% (0.39 mV)
+DRC markers, LVS                                 0, passes                       0, passes
+mutants caught, coverage of lines and branches   90%, 95%, 97.3%, 95.6%          90%, 85%, 97.1%, 95.5%
+===============================================  ==============================  ==============================
+
 Release 1.1
 -----------
 
@@ -94,27 +171,49 @@ drop 0.034%, 0 DRC markers, LVS clean, 51.1% utilization on 4,762,713 um2.
 Open items
 ----------
 
-The pending list (``signoff/pending``) is empty for both releases.
+The pending list (``signoff/pending``) is empty for every release.
 
 Known weaknesses
 ----------------
 
+Release 2.0:
+
 * The channel estimate over the sideband bins follows SPIKE_VALUE rather than the channel (review finding C6).
   Suppression therefore depends on the host level and is capped by strong echoes, as the specification's
   model results give.
-* Four mutants survive, none of them visible at a port (``doc/verification.rst``).
-* The block has 43,707 logic cells against the 31,000 planned in release 1.1 (43,633 in 1.0), for the reasons
-  that the specification gives under Sizes and margins (review finding R8). ``runs/area_1_1.rst`` counts where
-  they go and sizes the changes that would take them back on new base layers.
-* Release 1.1 keeps 0.019 ns of hold at fast, at a data input of ring memory 2. With the SRAM pins clocked at
-  the registers' depth, their inputs need more hold delay than in 1.0 (+0.074 ns there), and the routed repair's
-  last round reads that endpoint above its 25 ps margin once it has updated its own parasitics.
-* The clock skew at slow keeps 0.05 ns of its 0.6 ns in release 1.1 (0.04 ns in 1.0). It is now set by
-  registers, from the configuration registers to the lane taps. A change to the lane or the clock tree needs
-  it checked again.
-* In release 1.0 the tree builder placed 22 ``sg13g2_inv_2`` as dummy loads that drive nothing (0.011 mW while
-  idle). Release 1.1 builds without them.
+* Six mutants survive in run ``signoff_2_0`` (27 of 30 and 17 of 20 caught). Four are those of release 1.1,
+  none of them visible at a port. The other two survive for the first time: ``exact`` stuck at 1 in the
+  engine's load registers, and the ``dropped`` bit of the input queue's entry 0 stuck at 0, which the frozen
+  testbench's strobes never come close enough to reach. ``doc/verification.rst`` gives each survivor and the
+  tests that catch the new ones.
+* The block has 37,370 logic cells in sign-off's count, still 21% over the 31,000 planned, for the reasons
+  that the specification gives under Sizes and margins (review finding R8). What is left is mostly storage that
+  the function needs, the butterfly's multiplier and the inversion (``runs/area_1_1.rst``).
+* ``drop_in_queue1`` of ``rtl/hic_input.sv`` (a drop that meets its open in queue entry 1) is proven
+  unreachable by k-induction, because the input stage takes a sample only while at most one waits. It stays in
+  the RTL as a guard, so no test can reach that branch.
+* ``flow/ties.tcl`` places every shared tie within 30 um of its loads, but detailed placement and the routed
+  repair move the registers afterwards. On the final layout 69 of the 615 shared ties have a load beyond
+  30 um (71 after detailed placement), the farthest at 42.7 um. The largest tie net reads 84.5 fF at slow
+  against 300 fF, so no sign-off limit is near, but the 30 um bound holds at placement only.
+* Hold at fast keeps 0.038 ns, at a data input of ring memory 2 (``A_DIN[40]``), and the clock skew at slow
+  keeps 0.106 ns of its 0.6 ns, set by registers from the configuration registers to the lane taps. A change
+  to the lane or the clock tree needs both checked again.
 * A spare flop has not been used by an ECO on sign-off's parasitics. The stage wires its clock to a leaf of the
   named gate's tree and the clock check is then run again, which was tried on a scratch layout only.
 * Not checked: capture-mode timing and test patterns, shift power, dynamic IR drop, and the block inside a chip
   (``doc/integration.rst``).
+
+Releases 1.1 and 1.0, where they differ from the list above:
+
+* Strobes on two consecutive samples lock the block up (review finding V1). The testbench's strobes case never
+  reaches that state, and release 2.0 fixes it in the input stage.
+* Four mutants survive, none of them visible at a port.
+* The block has 43,707 logic cells in release 1.1 and 43,633 in 1.0, 41% over the plan. ``runs/area_1_1.rst``
+  counts where they go and sizes the changes that release 2.0 takes.
+* Release 1.1 keeps 0.019 ns of hold at fast, at a data input of ring memory 2. With the SRAM pins clocked at
+  the registers' depth, their inputs need more hold delay than in 1.0 (+0.074 ns there), and the routed repair's
+  last round reads that endpoint above its 25 ps margin once it has updated its own parasitics.
+* The clock skew at slow keeps 0.05 ns of its 0.6 ns in release 1.1 (0.04 ns in 1.0).
+* In release 1.0 the tree builder placed 22 ``sg13g2_inv_2`` as dummy loads that drive nothing (0.011 mW while
+  idle). Release 1.1 builds without them.

@@ -30,9 +30,20 @@ Run                      Stage reached               WNS (ns)  TNS (ns)  Hold (n
 ``eco_revision_metal1``  ECO sign-off, SIGNOFF PASS  +0.230    0         +0.019     0         0    891,369
 ``area_1_1``             synthesis, 12 trials        \-        \-        \-         \-        \-   \-
 ``area_recovery_set``    GDS, sign-off timing only   +0.246    0         +0.059     0         0    814,455
+``count_2_0``            synthesis, LANES 1 to 3     \-        \-        \-         \-        \-   607,487
+``place_2_0_1_1``        placement, 1.1's outline    +0.359    0         -0.671     \-        \-   \-
+``ties_trial``           detailed placement          +0.340    0         \-         \-        \-   734,576
+``lanes_2_0``            bench, LANES 2 and 3        \-        \-        \-         \-        \-   \-
+``strobes_2_0``          bench and unit test         \-        \-        \-         \-        \-   \-
+``survivors_2_0``        bench and mutants           \-        \-        \-         \-        \-   \-
+``candidate_2_0``        sign-off, ECO stopped       +0.362    0         +0.038     0         0    782,204
+``signoff_2_0``          sign-off, SIGNOFF PASS      +0.362    0         +0.038     0         0    782,204
+``signoff_2_0_release``  release bars, SIGNOFF PASS  +0.362    0         +0.038     0         0    782,204
+``eco_2_0``              ECO sign-off, SIGNOFF PASS  +0.362    0         +0.038     0         0    782,204
 =======================  ==========================  ========  ========  =========  ========  ===  ==========
 
-Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there.
+Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there. The
+``place_2_0_1_1`` figures are the placed timing script's, and its database was not kept, so its area is missing.
 The ``route_first`` figures are the flow's own: setup on the extracted layout, hold after the repair that
 follows the clock tree (placement parasitics), and DRC as the router's violation count. The ``signoff_first``
 and later sign-off figures are sign-off's, with maximum RC and derates, and its DRC count is the kit deck's.

@@ -10,121 +10,130 @@ SRAMs, a 100 MHz core clock and a 50 MHz APB clock.
 
 ![Routed block: SRAM rows along the north and south edges, TopMetal1 straps, logic in the central band](doc/images/hic_routed.png)
 
-The picture shows the routed design of release 1.1 (run `signoff_1_1`): ring buffers and the spectrum memory
+The picture shows the routed design of release 2.0 (run `signoff_2_0`): ring buffers and the spectrum memory
 along the north edge, ring 2 and the two working-set banks along the south edge, the snapshot memory in the west
 interior.
 
 ## Releases
 
-| Release | Commit | Layout run | Sign-off | Release bars |
-|---|---|---|---|---|
-| 1.0 | `dbce5a9` | `signoff_final` (`runs/signoff_final.rst`) | SIGNOFF PASS | SIGNOFF PASS, run `signoff_release` from `d89a310` |
-| 1.1 | `a1cc191` | `signoff_1_1` (`runs/signoff_1_1.rst`) | SIGNOFF PASS | SIGNOFF PASS, run `signoff_1_1_release` from `a63ff7b` |
-| ECO `revision_metal1` on 1.1 | `a63ff7b` | `eco_revision_metal1` (`runs/eco_revision_metal1.rst`) | SIGNOFF PASS, frozen base layers | not a release |
+| Release | Commit | Layout run | Sign-off | Release bars | Logic cells | Standard cells (um2) | Die (um2) |
+|---|---|---|---|---|---|---|---|
+| 1.0 | `dbce5a9` | `signoff_final` (`runs/signoff_final.rst`) | SIGNOFF PASS | SIGNOFF PASS, run `signoff_release` from `d89a310` | 43,633 | 873,269 | 4,762,713 |
+| 1.1 | `a1cc191` | `signoff_1_1` (`runs/signoff_1_1.rst`) | SIGNOFF PASS | SIGNOFF PASS, run `signoff_1_1_release` from `a63ff7b` | 43,707 | 891,369 | 4,762,713 |
+| 2.0 | `1f789c7` | `signoff_2_0` (`runs/signoff_2_0.rst`) | SIGNOFF PASS | SIGNOFF PASS, run `signoff_2_0_release` from `3c561c8` | 37,370 | 782,204 | 4,569,715 |
+| ECO `revision_metal1` on 1.1 | `a63ff7b` | `eco_revision_metal1` (`runs/eco_revision_metal1.rst`) | SIGNOFF PASS, frozen base layers | not a release | | | |
+| ECO `revision_metal1` on 2.0 | `1f789c7` | `eco_2_0` (`runs/signoff_2_0.rst`) | SIGNOFF PASS, frozen base layers | not a release | | | |
 
 Each release's layout run is one `make signoff` from a clean clone of its commit with an empty `build/`, in which
-sign-off ended SIGNOFF PASS and every own check passed along with the bad input that it must refuse. The ECO
-ran on the layout of release 1.1 with the ECO targets of commit `a63ff7b`. This README's figures come from those
-runs, and the document files from the commit that lands them. Release 1.1 adds:
+sign-off ended SIGNOFF PASS and every own check passed along with the bad input that it must refuse. The ECOs
+ran on the layout of their release. This README's figures come from those runs, and the document files from the
+commit that lands them. Logic cells are sign-off's count without ABC's buffers and the tie cells of synthesis,
+and the standard-cell area is that of the routed layout.
 
-- the read-only register REVISION at 0x30 (major 1, minor 1, metal 0), each bit from a kit tie cell of its own
-  with a tie of the other value placed beside it, so a new metal revision changes wiring only;
-- 74 clusters of spare cells over the logic (2.0% of the standard-cell area, every logic cell within 225 um of
-  a cluster), placed by plan and fixed before global placement, and checked by `make check-spares`
-  (`doc/floorplan.rst`);
-- a scripted metal-only ECO stage on the signed-off database (`make eco`, `doc/eco.rst`), proven by the ECO
-  `revision_metal1`, which sets REVISION's metal field to 1 by a tie swap and puts a spare inverter pair on a
-  net; sign-off's frozen check shows the base layers unchanged;
-- an own leaf buffer for each SRAM clock pin, no dummy loads on the root nets, and setup and hold repair on the
-  extracted layout after the full reroute (`runs/spares_first.rst`);
-- idle power judged at the slow corner and measured again after traffic stops (`doc/power.rst`).
+Release 2.0 takes back area on new base layers and keeps every bin and register bit-exact:
+- one complex multiplier a lane for the filter pass and the update term, the canceller's products on the
+  butterfly's twiddle multiplier, and the prefilter's one-hot pair select with 14-bit coefficients
+  (`runs/area_1_1.rst`); synthesis maps ABC's buffers back to wires, so the size check reads 37,479 cells in
+  place of 89,766;
+- REVISION reads 2.0.0, and the metal-only ECO `revision_metal1` is made again against it;
+- tie cells shared by up to eight loads within 30 um, 953 in place of 4,442 (`doc/floorplan.rst`);
+- every SRAM capture flop placed at its data output, which takes the worst output load from 62.76 to 12.33 fF
+  against 64 fF;
+- an outline 4.1% smaller, derived at RTL freeze 2.0, with a new spare plan (69 clusters) and REVISION pairs;
+- the input stage carries a strobe's drop with the dropped symbol's open: two strobes on consecutive samples
+  locked the block up in 1.1, which the specification does not allow (review finding V1);
+- the frozen testbench also runs at `LANES` 2 and 3 on the model's cases (`make bench-lanes`, part of
+  `make signoff`), and the slot table and the snapshot margin at `LANES = 3` have unit tests (findings A3, A4).
 
-To rebuild: `git checkout dbce5a9 && make signoff` gives release 1.0. `git checkout a1cc191 && make signoff`
-gives release 1.1; from commit `97c5233` on, `make signoff` also builds and signs off the ECO (`make
-eco-synth eco eco-signoff ECO=eco/revision_metal1`, on top of the released layout in `build/`).
-`doc/release.rst` gives what each release holds and its known weaknesses.
+To rebuild: `git checkout dbce5a9 && make signoff` gives release 1.0 and `git checkout a1cc191 && make signoff`
+release 1.1 (`make signoff` builds 1.1's ECO on top of its layout from commit `97c5233` on).
+`git checkout 1f789c7 && make signoff` gives release 2.0 and then its ECO on top of it in `build/`. `doc/release.rst` gives what each release holds and its known weaknesses.
 
 ## Targets and results
 
-| Target (the specification's) | Limit | 1.0 (`signoff_final`) | 1.1 (`signoff_1_1`) | Check |
+| Target (the specification's) | Limit | 1.1 (`signoff_1_1`) | 2.0 (`signoff_2_0`) | Check |
 |---|---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, max RC, 5% OCV, 0.3 ns uncertainty) | 10 ns, slack >= 0 | +0.026 ns | +0.231 ns | sign-off |
-| Setup at typical and fast, and in shift mode (40 ns) | slack >= 0 | +3.71, +4.41 ns; shift +5.03 ns | +3.80, +4.45 ns; shift +4.54 ns | sign-off |
-| Hold, slow / typical / fast, both modes | slack >= 0 | +0.269 / +0.169 / +0.074 ns | +0.213 / +0.093 / +0.019 ns | sign-off |
-| Port budgets and port skew | met, 0.5 ns | met, 0.202 ns | met, 0.219 ns | sign-off `clocks` |
+| Core clock, setup at slow (1.08 V, 125 C, max RC, 5% OCV, 0.3 ns uncertainty) | 10 ns, slack >= 0 | +0.231 ns | +0.362 ns | sign-off |
+| Setup at typical and fast, and in shift mode (40 ns) | slack >= 0 | +3.80, +4.45 ns; shift +4.54 ns | +3.87, +4.37 ns; shift +5.05 ns | sign-off |
+| Hold, slow / typical / fast, both modes | slack >= 0 | +0.213 / +0.093 / +0.019 ns | +0.152 / +0.079 / +0.038 ns | sign-off |
+| Port budgets and port skew | met, 0.5 ns | met, 0.219 ns | met, 0.160 ns | sign-off `clocks` |
 | Symbol throughput | 69,120 cycles | 69,120 cycles | 69,120 cycles | bench `workload` |
-| Latency, last sample to last bin | 30,000 cycles | 23,827 cycles | 23,827 cycles | bench `workload` |
-| Bit-exact against the model | every bin | every bin and METRIC of 12 runs, RTL and both netlists | same, and REVISION | sign-off `bench`, `gatesim` |
+| Latency, last sample to last bin | 30,000 cycles | 23,827 cycles | 23,829 cycles | bench `workload` |
+| Bit-exact against the model | every bin | every bin, METRIC and REVISION of 12 runs, RTL and both netlists | same; and at `LANES` 2 and 3 on RTL | sign-off `bench`, `gatesim`; `make bench-lanes` |
 | RTL and synthesis against the final netlist | every register | every register, output, clock and macro input | same | sign-off `rtl`, `equiv` |
-| Cells | synth_cells at most 1.5 x 62,000 | 89,565 (43,633 logic cells, R8) | 89,766 (43,707 logic cells) | sign-off `size` |
-| Outline and utilization | 4,762,713 um2 at most, 52% | 2,581.92 x 1,844.64 um, 51.1% | same outline, 51.5% | sign-off `goals`, `make check-utilization` |
-| Clock insertion and skew, slow / typ / fast | 2.7 ns, 0.6 ns | 2.14 / 1.38 / 0.94 ns, 0.56 / 0.38 / 0.26 ns | 2.16 / 1.37 / 0.94 ns, 0.55 / 0.36 / 0.25 ns | `make check-clock-tree` |
-| Static IR drop, fed at the chip's TopMetal2 crossings (180 um) | 2.5% per rail | 0.034% (0.41 mV) | 0.032% (0.39 mV) | sign-off `ir` |
+| Cells | synth_cells at most 1.5 x 62,000 | 89,766 (43,707 logic cells) | 37,479 (37,370 logic cells) | sign-off `size` |
+| Outline and utilization | 4,762,713 um2 at most, 52% | 2,581.92 x 1,844.64 um, 51.5% | 2,529.12 x 1,806.84 um, 51.2% | sign-off `goals`, `make check-utilization` |
+| Clock insertion and skew, slow / typ / fast | 2.7 ns, 0.6 ns | 2.16 / 1.37 / 0.94 ns, 0.55 / 0.36 / 0.25 ns | 2.14 / 1.35 / 0.90 ns, 0.49 / 0.31 / 0.20 ns | `make check-clock-tree` |
+| Static IR drop, fed at the chip's TopMetal2 crossings (180 um) | 2.5% per rail | 0.032% (0.39 mV) | 0.032% (0.39 mV) | sign-off `ir` |
 | DRC (kit deck, main and extra rules) and LVS | clean, no waiver | 0 markers, LVS passes | 0 markers, LVS passes | sign-off |
-| Antennas, slew, capacitance, fanout | none | none over the limits | none over the limits | sign-off |
-| Power on the sign-off workload (typical) | recorded | 17.59 mW (4.20 mW clock) | 17.50 mW (4.15 mW clock) | sign-off `power` |
-| Idle standard-cell power, at slow (typical) | 15% of full load | 11.77% (11.79%) | 11.71% (11.72%) | `make idle-power` |
-| Idle after traffic stops, at slow (typical) | 15% of full load | 11.78% (11.79%) | 11.72% (11.72%) | `make idle-power` |
+| Antennas, slew, capacitance, fanout | none | none over the limits | none over the limits; SRAM data outputs at most 12.33 fF of 64 | sign-off |
+| Power on the sign-off workload (typical) | recorded | 17.50 mW (4.15 mW clock) | 17.06 mW (4.41 mW clock) | sign-off `power` |
+| Idle standard-cell power, at slow (typical) | 15% of full load | 11.71% (11.72%) | 12.33% (12.35%) | `make idle-power` |
+| Idle after traffic stops, at slow (typical) | 15% of full load | 11.72% (11.72%) | 12.35% (12.35%) | `make idle-power` |
 | TopMetal2 shapes, TM2.bR | none | 0 shapes | 0 shapes | `make check-topmetal2` |
-| Scan shift through all eight chains | every chain | passes (73, 6 x 843 and 839 flops) | passes (same chains; spare flops in none) | `make scan-shift` |
+| Scan shift through all eight chains | every chain | passes (73, 6 x 843 and 839 flops) | passes (73, 6 x 833 and 828 flops) | `make scan-shift` |
 | Control outputs after reset, four-state | none unknown | none unknown | none unknown | `make four-state` |
-| Hand-off views against the layout | within 5 ps | largest difference 1.72 ps | largest difference 2.19 ps, LEF pins equal | `make check-views` |
-| Spare cells at their planned places, inputs tied | every cell | (none in 1.0) | 74 clusters and 24 REVISION pairs as planned | `make check-spares` |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | sign-off `mutants` |
-| Coverage | 90% lines and branches | 96.9%, 95.2% | 97.3%, 95.6% | sign-off `coverage` |
-| Host suppression over the sideband bins (model) | none set | 13.4 dB, 14.1 dB after 600 symbols | same RTL function | `model/suppression.py` |
+| Hand-off views against the layout | within 5 ps | largest difference 2.19 ps, LEF pins equal | largest difference 1.78 ps, LEF pins equal | `make check-views` |
+| Spare cells at their planned places, inputs tied | every cell | 74 clusters and 24 REVISION pairs as planned | 69 clusters and 24 REVISION pairs as planned | `make check-spares` |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 95% | 90%, 85% | sign-off `mutants` |
+| Coverage | 90% lines and branches | 97.3%, 95.6% | 97.1%, 95.5% | sign-off `coverage` |
+| Host suppression over the sideband bins (model) | none set | 13.4 dB, 14.1 dB after 600 symbols | same function | `model/suppression.py` |
 
-The 1.0 idle figures at slow and after traffic were measured later, with the script of release 1.1 and the bench
-without its REVISION reads, on the layout of `signoff_final` (`doc/power.rst`). The logic cell count is the project's own figure, without ABC's
-buffers; the specification derives it under Sizes and margins.
+Release 1.0's figures are in `runs/signoff_final.rst`. The logic cell count is sign-off's, without ABC's buffers;
+the specification derives the planned size under Sizes and margins.
 
 ## Metal-only ECO
 
-The ECO `revision_metal1` ran on the layout of `signoff_1_1` (`runs/eco_revision_metal1.rst`). It took two spare
-inverters of one cluster and the REVISION tie pair of bit 0, rerouted 5 nets (sign-off counted 12 changed,
-neighbours included) and moved or resized no cell. Its sign-off ended SIGNOFF PASS with 31 checks. The frozen
-check found no change in the base layers, placement, pins, outline and clock tree, and the gate-level bench
-passed with REVISION reading 0x010101.
+The ECO `revision_metal1` was made again for release 2.0 (review finding A1): its patch sets METAL from 0 to 1
+under MAJOR 2 and MINOR 0, and its change file puts the inverter pair between two registers whose names do not
+follow the synthesized numbering. On the layout of `signoff_2_0` it swapped the REVISION tie of bit 0 to its
+twin 1.92 um away, took two spare inverters of one cluster, rerouted 5 nets (sign-off counted 12, neighbours
+included) and moved or resized no cell (run `eco_2_0`, inside `make signoff`, `runs/signoff_2_0.rst`). Its sign-off ended SIGNOFF PASS with 31
+checks, setup +0.362 ns and hold +0.038 ns. The frozen check
+found no change in the base layers, placement, pins, outline and clock tree, and the gate-level bench passed with
+REVISION reading 0x020001. The tie swap of commit `a1904ee` took the last candidate tie in place of the nearest,
+which on this layout lay 51.66 um away, and the swap was refused; commit `1f789c7` mended it.
+
+Release 1.1's ECO ran on the layout of `signoff_1_1` (`runs/eco_revision_metal1.rst`) and signed off with 31
+checks, REVISION reading 0x010101.
 
 ## RTL freeze
 
-The RTL was frozen at commit `5517185`, and the outline was fixed from the area measured then
-(`doc/floorplan.rst`). Two changes followed, each with its reason in its commit: the input queue and the
-sequencer records load only when their next state differs (commit `26aa20d`, idle power), and the REVISION
-register with its tie cells (commit `f40090d`, release 1.1: without spare cells and a revision register no
-function could change after masks without new base layers). A later RTL change needs a reason from a report, a
-review finding or a failing test, written in its commit.
+Release 2.0's RTL was frozen at commit `324f4ac`, the input stage fix, after the 2.0 set had been placed in
+release 1.1's outline and its worst paths read at slow (run `place_2_0_1_1`: the butterfly's bank 1 results at
++0.36 ns, nothing that asked for an RTL change). The outline was derived from the standard-cell area that the
+same set reached at the end of the flow in run `area_recovery_set`, 814,455 um2, at 52% and 1.4:1
+(`doc/floorplan.rst`, `runs/signoff_2_0.rst`). Shared ties then brought the layout to 782,204 um2 and 51.2%. A
+later RTL change needs a reason from a report, a review finding or a failing test, written in its commit.
+
+Release 1.0's RTL was frozen at commit `5517185`, and two changes followed for release 1.1: the input queue and
+the sequencer records load only when their next state differs (commit `26aa20d`, idle power), and the REVISION
+register with its tie cells (commit `f40090d`).
 
 ## Status
 
 Closed: everything the statement of work asks of the block, from the specification and model to the signed-off
-layout, its hand-off views (`make views`) and the integration notes, and release 1.1 with its proof ECO.
-Nothing is pending (`signoff/pending` is empty).
+layout, its hand-off views (`make views`) and the integration notes, in releases 1.0, 1.1 and 2.0, each with its
+figures above. Release 2.0 meets every target at slow and fast in both modes, and its proof ECO signs off on the
+frozen base layers. Nothing is pending (`signoff/pending` is empty).
 
-After release 1.1, and without changing its RTL, flow or figures:
-- The testbench holds no figure of one revision or layout. REVISION's three fields come from plusargs that
-  `design.json` gives every run, and a missing one fails the run at its first REVISION check, so `tb/` can be
-  kept unchanged through new base layers. The bench, mutants, coverage, the gate-level runs on release 1.1's
-  netlists and the own benches on its layout passed again with the same figures (run `bench_frozen`,
-  `doc/verification.rst`).
-- Release 1.1's cells and area are counted by unit, by function and on the layout, and the changes that could
-  take cells back were each synthesized and run through the bench (runs `area_1_1` and `area_recovery_set`
-  from commit `dcc8fa6`, `runs/area_1_1.rst`, trials in `runs/area_trials/`). The proposed set (one complex multiplier a lane, the butterfly's multiplier serving the
-  canceller, the prefilter's one-hot pair select with 14-bit coefficients, and synthesis without ABC's buffers)
-  gives 37,766 logic cells (-13.6%) and 37,875 synthesized cells in place of 89,766, keeps the latency at 23,829
-  cycles, and takes the standard cells from 891,369 to 814,455 um2 through the committed flow, for an outline
-  4.1% smaller at 52% in which both macro rows still fit. On that layout setup and hold still pass sign-off
-  (+0.246 and +0.059 ns), the clock tree check passes and idle power at slow reads 11.87%, but one SRAM output
-  is 1 fF over its capacitance limit. None of it is made yet: it is the start of an area
-  recovery on new base layers.
+The figures of release 2.0 come from the runs named above, on commit `1f789c7` (release bars from `3c561c8`); the documents are those of
+the commit that lands this README. Releases 1.0 and 1.1 are not changed and still rebuild from their commits.
 
-Known weaknesses, none of them a sign-off failure:
+Open, none of them a sign-off failure:
 - the channel estimate over the sideband bins follows SPIKE_VALUE rather than the channel (review finding C6),
   so suppression depends on the host level and is capped by strong echoes;
-- four surviving mutants, none visible at a port (`doc/verification.rst`);
-- the cell count is 41% over the planned 31,000 (review finding R8), and 22% over with the proposed set;
-- hold at fast keeps 0.019 ns in release 1.1, at a data input of ring memory 2, now that the SRAM pins are
-  clocked at the registers' depth; the clock skew at slow keeps 0.05 ns of its limit, set by registers.
+- the block has 37,370 logic cells, 21% over the planned 31,000 (review finding R8); what is left is mostly
+  storage that the function needs, the butterfly's multiplier and the inversion (`runs/area_1_1.rst`);
+- six mutants survive (`doc/verification.rst`): four are release 1.1's and show at no port, mutant 92 shows at
+  no port either, and mutant 103 (the input queue's drop bit) is caught by a proposed strobes case with close
+  strobes, `tests/bench_changes/strobes_close.patch`, which waits for the frozen testbench to be renewed;
+- `drop_in_queue1` in `rtl/hic_input.sv` is proven unreachable and stays as a guard;
+- the shared ties keep their 30 um reach at placement only: on the final layout 69 of 615 have a load beyond it,
+  the farthest at 42.7 um, with 84.5 fF at most on a tie net against 300 fF;
+- hold at fast keeps 0.038 ns, at a write data input of ring memory 2 against that SRAM's 0.381 ns hold time;
+- a spare flop has been taken by an ECO on a scratch layout only;
+- not checked: capture-mode timing and test patterns, shift power, dynamic IR drop, and the block in a chip.
 
 ## Layout of the repository
 
@@ -134,7 +143,8 @@ Known weaknesses, none of them a sign-off failure:
 | `tb/` | the self-checking top-level testbench, and the benches of the scan, four-state and power checks; what follows the design comes from plusargs |
 | `model/` | the bit-exact reference model, the case generator, the suppression run and model checks |
 | `tests/cases/` | stimulus and expected bins written by `model/make_cases.py`, and the bad inputs of the own checks |
-| `tests/unit/` | unit testbenches of the front, back, engine, prefilter and APB handshake |
+| `tests/bench_changes/` | proposed changes to the frozen testbench and its cases, each with its reason |
+| `tests/unit/` | unit testbenches of the front, back, engine, prefilter, APB handshake, the snapshot margin at `LANES = 3` and close strobes |
 | `constraints/` | SDC for the functional and scan-shift modes, and the flow's own SDC |
 | `flow/` | the ORFS configuration and its Tcl hooks: synthesis, floorplan, pins, power grid, scan, spare cells and their plan, clock tree, routed repair, metal-only ECO |
 | `scripts/` | own checks (floorplan, clock tree, utilization, TopMetal2, scan shift, four-state, idle power, views, spare cells), hand-off views, pictures, spare plan, outline, IR feed points, and cell and area counts by unit and function |
@@ -154,10 +164,12 @@ The test command, which CI runs on every landing, is
 
     signoff run signoff/hic.toml --only lock,design,bench,mutants,coverage --out build/signoff-test -j 8
 
-CI (`.ci/run`) then runs the flow through global placement, `signoff run --early` on the placed database and
-the floorplan and scan check. `make flow` runs the flow to GDS (about 50 minutes at 8 threads, most of it in
-the routed repair). `make signoff` rebuilds from a clean checkout, writes the IR feed points, runs the whole
-sign-off with `--record` (about 40 minutes more), builds the hand-off views (`make views`, into `build/views/`)
-and then runs `make own-checks` (about 25 minutes), which runs each own check and the bad input that it must
-refuse. Last, it builds each metal-only ECO of `ECOS` on that layout and signs it off (about an hour). `make
-images` redraws the pictures in `doc/images/` from the final layout.
+CI (`.ci/run`) then runs the flow through placement, `signoff run --early` on the placed database and the
+floorplan and scan check. `make flow` runs the flow to GDS (about 50 minutes at 8 threads, half of it in the
+routed repair). `make signoff` rebuilds from a clean checkout, writes the IR feed points, runs the whole sign-off
+with `--record` (about 36 minutes more), runs the frozen testbench at `LANES` 2 and 3 (`make bench-lanes`) and
+on the close-strobes case (`make bench-close-strobes`, about a minute each), builds the hand-off views (`make
+views`, into `build/views/`) and then runs `make own-checks` (about 25 minutes), which runs each own check and
+the bad input that it must refuse. Last, it builds each metal-only ECO of `ECOS` on that layout and signs it off
+(about 50 minutes). `make images` redraws the pictures in `doc/images/` from the final layout. The unit
+testbenches run from `tests/unit/run_*.sh`, each in a minute or two.
