@@ -273,7 +273,7 @@ yet or has not passed.
        1), and its change file is pointed at the new netlist's names.
      - ``make eco-synth eco eco-signoff ECO=eco/revision_metal1`` on the 2.0 layout inside ``make signoff``
        (run ``signoff_2_0``): SIGNOFF PASS with the frozen base layers, the bench reading REVISION 0x020001
-     - open, the patch applies to the 2.0 sources
+     - passes: SIGNOFF PASS with 0 changes to the frozen base layers, REVISION 0x020001 (run ``eco_2_0``)
    * - A2
      - The three-multiplier butterfly was held in reserve, to be taken if stage 1 kept 0.5 ns. Its patch has no
        exact mode, so over the shared multiplier it either fails to apply or drops the canceller's exact
@@ -284,7 +284,7 @@ yet or has not passed.
      - The reserve is removed. The three-multiplier butterfly is not taken together with the shared multiplier.
      - none beyond the bench and timing of the set itself, and the area record's table of candidates keeps the
        reason
-     - not taken, bench passes on the 2.0 RTL, timing open until run ``signoff_2_0``
+     - not taken; setup +0.362 ns and hold +0.038 ns with the shared multipliers (run ``signoff_2_0``)
    * - A3
      - At ``LANES = 3`` lane 2's snapshot words come from its loop reads, which now end in slot cycle 34, and
        the write of word 23 falls in cycle 35, the first cycle in which the tap job may read. The write wins
@@ -296,7 +296,8 @@ yet or has not passed.
      - an assertion in the snapshot unit that the tap job never reads a word of its half before the strobe
        slot has written it, the unchanged bench at ``LANES = 3`` on the model's three-lane cases (strobes
        included), and a unit test in which the tap job's first read meets the strobe slot's last write
-     - open (run ``lanes_2_0``)
+     - passes: assertion quiet in every run, unit test passes and fails on a late write, bench 16 of 16
+       at ``LANES = 3`` (runs ``lanes_2_0``, ``signoff_2_0``)
    * - A4
      - The slot table showed the lane multiplier idle in cycles 0 to 2. With slots back to back, cycle 0
        carries tap 15's update term of the slot before, so a specification copied from it would state a free
@@ -304,7 +305,7 @@ yet or has not passed.
      - low
      - Slot table corrected.
      - the specification's slot table, checked against the RTL by the front unit test at ``LANES`` 1 to 3
-     - open (run ``lanes_2_0``)
+     - passes at ``LANES`` 1 to 3, and fails on a table with one cycle changed (run ``lanes_2_0``)
    * - V1
      - Strobes on two consecutive samples, 32 cycles apart. The second strobe's drop of the first symbol
        reaches the sequencer in the cycle of that symbol's open, or before it, and the sequencer applies a drop

@@ -89,7 +89,7 @@ Results
 
 Three layouts are measured, each with sign-off's SPEF of that layout at each corner: run ``signoff_final`` (release
 1.0), run ``signoff_1_1`` (release 1.1, from commit a1cc191) and run ``signoff_2_0`` (release 2.0, from commit
-a1904ee). Release 2.0 was measured by its own ``make signoff``. Release 1.1 was measured by the script of a later
+1f789c7). Release 2.0 was measured by its own ``make signoff``. Release 1.1 was measured by the script of a later
 commit (c0df96b), run on its layout by hand. Figures are in mW.
 
 ==================================  ==========  ========  ============  ========
