@@ -42,11 +42,11 @@ Every run reads ID and REVISION after its first reset, and the runs that check t
 after resets read them again. REVISION is compared field by field, so a failure names MAJOR, MINOR or METAL,
 and bits 31:24 must read zero.
 
-Figures from sign-off's run ``signoff_1_1`` of release 1.1 (commit a1cc191, the RTL with REVISION): all
-twelve runs pass on RTL and on both netlists, ``symbol_cycles`` 69,120 and ``latency_cycles`` 23,827.
-Mutants: 27 of 30 caught over all modules and 19 of 20 in control logic, with the same four survivors as in
-release 1.0. Coverage: 97.3% of lines and 95.6% of branches (96.9% and 95.2% in release 1.0). CI runs the same
-groups, with the lock, on every landing.
+Figures from sign-off's run ``signoff_2_0`` of release 2.0 (commit 1f789c7): all twelve runs pass on RTL and
+on both netlists, ``symbol_cycles`` 69,120 and ``latency_cycles`` 23,829. Mutants: 27 of 30 caught over all
+modules and 17 of 20 in control logic, with the six survivors below. Coverage: 97.1% of lines and 95.5% of
+branches. Release 1.1 (run ``signoff_1_1``, commit a1cc191) had latency 23,827, 27 of 30 and 19 of 20 mutants
+with four survivors, and 97.3% and 95.6% coverage. CI runs the same groups, with the lock, on every landing.
 
 Inputs that follow the design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
