@@ -42,8 +42,10 @@ the proof ECO made again against 2.1 (METAL 0 to 1)    ``eco/revision_metal1/``
 Known weaknesses: the idle gate's assertion runs on RTL only, since netlists carry no assertion and sign-off
 refuses the idle test's checker in the frozen testbench; mutant 25 (the idle count that never falls) survives
 sign-off and is caught only by ``make bench-idle``; ring memory 2's write data keeps 0.040 ns of hold at fast
-against the routed repair's 0.12 ns margin; the front unit test fails the renewed strobes case at ``LANES = 3``,
-as it did on release 2.0's RTL.
+against the routed repair's 0.12 ns margin. The front unit test failed the renewed strobes case at
+``LANES = 3`` on the release's RTL, as on release 2.0's. The fault was in the bench, which expected a snapshot
+word that the design may leave unwritten for a dropped symbol, and the corrected bench passes
+(``doc/verification.rst``).
 
 Release 2.0
 -----------

@@ -432,7 +432,10 @@ keeps ``sample_ready`` low. A dropped symbol frees its half, and its tap job is 
 write into the snapshot wins over a read by the tap job in the same cycle, and the read is repeated in the
 next cycle. At ``LANES = 3`` this rule is met with no margin, because the write of word 23 falls in cycle 35 of
 the strobe sample's slot, the first cycle in which the tap job may read. A tap job that has already started when
-its symbol is dropped runs to its end, and the next symbol's tap job replaces its estimate.
+its symbol is dropped runs to its end, and the next symbol's tap job replaces its estimate. At ``LANES = 3``, a
+symbol that is dropped by a strobe on the next sample can miss the write of its word 23, because the next
+slot's filter-pass write can take the port in that cycle. Nothing reads the word, since the half is free by
+then.
 
 Schedule and latency
 --------------------

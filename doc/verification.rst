@@ -439,13 +439,20 @@ Script                                    Unit and checks
                                           382 bins a surviving symbol, no half left owned (V1)
 ========================================  ============================================================
 
-Every unit test passes on the RTL of release 2.1 except two runs of ``run_front.sh``: at ``LANES = 3`` the
-runs ``strobes`` and ``strobes_holds`` on the renewed strobes case fail with a snapshot word that differs
-from the model dump (``snapshot word 121: 01d9006500370019, model 0018001d00210019``). They fail the same way
-on commit 1ffa732, which has release 2.0's RTL, so the failure came with the renewed case and not with the idle
-gate. The frozen testbench passes that case at ``LANES = 3`` with every bin exact (``make bench-lanes``, run
-``signoff_2_1``). The unit test compares the snapshot words themselves, which the frozen testbench does not
-see, and the cause has not been traced yet. The runs stay in the test as a listed miss.
+Every unit test passes on the RTL of release 2.1. Until the bench was corrected, two runs of ``run_front.sh``
+failed at ``LANES = 3`` on the renewed strobes case (``snapshot word 121: 01d9006500370019, model
+0018001d00210019``), on commit 1ffa732 with release 2.0's RTL as well. The cause lay in the bench. The case has
+strobes on consecutive samples, and when the second strobe sample's slot starts 32 cycles after the first, its
+filter-pass write takes the snapshot port in cycle 35, where lane 2's last pair (word 23) of the first symbol
+was due. That symbol was dropped in cycle 1 of its own slot, so its half is free and nothing reads the word,
+and no bin changes (Snapshot memory in the specification). The bench compared the writes as one sequence, so
+the missing word shifted every later one, and it took each write's half from the newest open, which flagged
+the dropped symbol's word 22. The bench now takes the half from each symbol's own open, and it lets word 23 go
+unwritten only when the next symbol opened on the very next sample. Any other missing word still fails. The 21
+runs then pass. The corrected bench still fails on two faulty copies of ``hic_equalizer.sv``, one that never
+writes lane 2's last pair and one that writes lane 2's pairs to the wrong half. The strobes case at
+``LANES = 3`` also passes at 16 further seeds with gaps of 36 to 100 samples, where the slots lie 35 to 60
+cycles apart and word 23 is written and compared.
 
 Each was seen to fail on an injected fault. The model checks (``model/test_model.py``) cover the remodulator's
 zero input, the inversion's zero bin and clip extremes, the tap-job magnitude, the anchored leak and the
@@ -454,6 +461,8 @@ prefilter.
 Known gaps
 ----------
 
+- At ``LANES = 3`` the front unit test does not compare word 23 of a symbol that a strobe on the next sample
+  drops, since the design may leave that word unwritten. Nothing reads it.
 - No case reaches the state in which both snapshot halves are owned and a strobe sample waits on them. A
   symbol's tap job waits only for the previous window job, and a stall long enough to hold two tap jobs fills
   the ring first, so the ring hold always stops the input before the snapshot hold can.

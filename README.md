@@ -200,8 +200,9 @@ Open, none of them a sign-off failure:
   assertion, and sign-off refuses the idle test's bound checker in the frozen testbench;
 - a late idle enable cannot fail the idle test, since the units load their gate enables on `core_clk`; the
   test's bad input closes the idle gate under an enabled gate instead;
-- the front unit test fails the renewed strobes case at `LANES = 3` on the snapshot words, on 2.0's RTL as on
-  2.1's, while the frozen testbench passes that case at `LANES = 3`; the cause is not traced;
+- at `LANES = 3` the front unit test does not compare word 23 of a symbol that a strobe on the next sample
+  drops, since the design may leave that word unwritten and nothing reads it; the test's two failing strobes
+  runs were traced to this and to its half check (`doc/verification.rst`);
 - `drop_in_queue1` in `rtl/hic_input.sv` is proven unreachable and stays as a guard;
 - hold at fast keeps 0.040 ns, at a write data input of ring memory 2 against that SRAM's 0.381 ns hold time;
   the routed repair's full reroute takes back what its 0.12 ns margin gave (`runs/signoff_2_1.rst`);
