@@ -134,14 +134,22 @@ parasitics in ``build/signoff/hic-full/parasitics/``, unless the ECO's ``setting
 Routing and timing
 ~~~~~~~~~~~~~~~~~~
 
-The global router is put in incremental mode before the first edit, so it sees every connection that changes.
-Each net that gains or loses a pin then loses its wires, and only those nets are routed again, globally and
-in detail. The detailed router still runs its passes over the whole die, which took 7 minutes on 4 threads for
-nine nets, and a whole ``make eco`` about 12 minutes. The router may also redraw a few neighbouring wires
-(sign-off counted 17 changed nets for the 9 that the stage rerouted), and those changes stay in metal too.
+Each net that gains or loses a pin loses its wires, and only those nets are routed again. Run on the whole
+database, the detailed router redraws wires in every region that it works on, the clock roots included (17
+changed nets for 9 rerouted on release 1.1, 22 for 5 on release 2.1). So the route runs in an OpenROAD session
+of its own (``flow/metal_eco_route.tcl``), which reads the edited layout from DEF. In a session read from the
+released database with the same holds, the detailed router crashed while it wrote its pin access points
+(signal 11 in ``dbITerm::setAccessPoint``). The session copies every other net's wires, segments, vias and patches, into special wiring, which
+the router keeps as fixed shapes, then routes the changed nets globally and in detail. A held wire that crosses
+a newly connected pin on Metal1 or Metal2, within 0.5 um, could leave the pin without access, so its net is
+left free for the router to move. The stage copies the session's wiring of the changed nets, and of any free
+neighbour that the session moved, back into the database, writes it out as DEF again and stops unless each
+copied net reads back exactly as the session wrote it. A neighbour that carries a non-default rule is not
+copied, and the stage stops instead. Every other wire stays as released, bit for bit.
 
 A rerouted long net can break the antenna rule, and a metal-only change cannot add a diode. Each net over the
-rule after the detailed route loses its wires and is routed again among the new ones, up to two more times.
+rule after the route loses its wires and is routed again in a new session among the new ones, up to two more
+times.
 A new load is best joined where its net is short. In release 1.1.2 the new loads of the strobe's drop take the
 net ahead of its buffer, because the first trial of that layout put one on the buffered net, which runs far,
 and broke the rule.

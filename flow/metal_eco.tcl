@@ -1,4 +1,5 @@
 # Metal-only ECO on the signed-off layout
+set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HIC_ECO_ODB)
@@ -128,12 +129,18 @@ proc loosen { object } {
 }
 
 # edits
-# Every net that gains or loses a pin is noted, and only those nets are routed again.
+# Every net that gains or loses a pin is noted, and only those nets are routed again. Every pin that gains a
+# net is noted too, since the route must reach it.
 set changed {}
 proc note_net { net } {
   if { $net ne "NULL" } {
     dict set ::changed [$net getName] $net
   }
+}
+
+set connected {}
+proc note_pin { iterm } {
+  lappend ::connected [[$iterm getInst] getName] [[$iterm getMTerm] getName]
 }
 
 proc rewire { iterm net } {
@@ -150,6 +157,7 @@ proc rewire { iterm net } {
   loosen $net
   $iterm connect $net
   note_net $net
+  note_pin $iterm
 }
 
 # names
@@ -355,10 +363,6 @@ foreach line $lines {
   }
 }
 
-# The global router must see the edits as they happen, so that it routes again only what they touch.
-source [file join [file dirname [info script]] global_route.tcl]
-global_route -start_incremental
-
 set reach_limit [ord::microns_to_dbu $::env(HIC_ECO_SPARE_REACH)]
 set tie_reach [ord::microns_to_dbu 10]
 set mapped 0
@@ -534,6 +538,7 @@ foreach line $lines {
         }
         $twin_output connect $net
         note_net $net
+        note_pin $twin_output
         say "tie [$tie getName] -> [$twin getName] ($other), [microns $reach] um away,\
           net [$net getName], loads [expr { [pin_count $net] - 1 }]"
       } else {
@@ -542,6 +547,7 @@ foreach line $lines {
           loosen $twin
           set twin_net [odb::dbNet_create $block "[$twin getName]_net"]
           $twin_output connect $twin_net
+          note_pin $twin_output
         }
         rewire $load $twin_net
         say "tie $name from [$tie getName] to [$twin getName] ($other), [microns $reach] um away"
@@ -598,8 +604,198 @@ foreach {name net} $changed {
 }
 say "Nets rerouted: [dict size $changed]"
 
+# route session
+# The nets are routed in an OpenROAD session of its own (flow/metal_eco_route.tcl), which holds every other
+# wire as fixed. Its wiring of the routed nets, and of any neighbour that it had to move off a connected pin,
+# is then copied into this database.
+set route_dir [file join $::env(OBJECTS_DIR) eco_route]
+file mkdir $route_dir
+
+proc write_words { path words } {
+  set output [open $path w]
+  puts $output [join $words \n]
+  close $output
+}
+
+# The routing of the named nets in a DEF written by OpenROAD, as the words after ROUTED.
+proc def_routes { path names } {
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set routes {}
+  set input [open $path r]
+  set inside 0
+  set name ""
+  while { [gets $input line] >= 0 } {
+    if { !$inside } {
+      set inside [string match "NETS *" $line]
+      continue
+    }
+    if { [string match "END NETS*" $line] } break
+    set words [regexp -all -inline {\S+} $line]
+    if { [lindex $words 0] eq "-" } {
+      set name [expr { [dict exists $wanted [lindex $words 1]] ? [lindex $words 1] : "" }]
+      set routing 0
+      set words [lrange $words 2 end]
+    }
+    if { $name eq "" } continue
+    foreach word $words {
+      if { $word eq "+" } {
+        set routing 0
+      } elseif { $word eq "ROUTED" } {
+        set routing 1
+        dict lappend routes $name
+      } elseif { $routing && $word ne ";" } {
+        dict lappend routes $name $word
+      }
+    }
+  }
+  close $input
+  return $routes
+}
+
+proc encode_route { net words } {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { [llength $words] == 0 } {
+    return
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set index 0
+  set words [linsert $words 0 NEW]
+  set count [llength $words]
+  set x ""
+  set y ""
+  while { $index < $count } {
+    set word [lindex $words $index]
+    if { $word eq "NEW" } {
+      set layer [$::tech findLayer [lindex $words [incr index]]]
+      if { $layer eq "NULL" } {
+        utl::error FLW 867 "Net [$net getName]: the routed layer [lindex $words $index] is not in the kit."
+      }
+      $encoder newPath $layer ROUTED
+      incr index
+    } elseif { $word eq "(" } {
+      set point [lrange $words $index+1 [expr { [lsearch -start $index $words ")"] - 1 }]]
+      incr index [expr { [llength $point] + 2 }]
+      lassign $point next_x next_y extension
+      if { $next_x ne "*" } {
+        set x $next_x
+      }
+      if { $next_y ne "*" } {
+        set y $next_y
+      }
+      if { $extension eq "" } {
+        $encoder addPoint $x $y
+      } else {
+        $encoder addPoint $x $y $extension 0
+      }
+    } elseif { $word eq "RECT" } {
+      lassign [lrange $words $index+2 $index+5] left bottom right top
+      $encoder addRect $left $bottom $right $top
+      incr index 7
+    } else {
+      set via [$::tech findVia $word]
+      if { $via ne "NULL" } {
+        $encoder addTechVia $via
+      } elseif { [set via [$::block findVia $word]] ne "NULL" } {
+        $encoder addVia $via
+      } else {
+        utl::error FLW 868 "Net [$net getName]: [join [lrange $words $index $index+3]] is not routing that\
+          this stage can copy."
+      }
+      incr index
+    }
+  }
+  $encoder end
+}
+
+# Route the named nets, whose wires are already gone, and copy the result in. Neighbours that the session
+# moved are counted into the changed nets.
+set tech [ord::get_db_tech]
+set route_round 0
+proc route_nets { names pins } {
+  set stem [file join $::route_dir round_[incr ::route_round]]
+  write_def $stem.def
+  write_words $stem.nets $names
+  write_words $stem.pins $pins
+  set ::env(HIC_ECO_ROUTE_DEF) $stem.def
+  set ::env(HIC_ECO_ROUTE_NETS) $stem.nets
+  set ::env(HIC_ECO_ROUTE_PINS) $stem.pins
+  set ::env(HIC_ECO_ROUTE_RESULT) $stem.routed.def
+  set ::env(HIC_ECO_ROUTE_SUMMARY) $stem.summary
+  set ::env(HIC_ECO_ROUTE_DRC) $::env(REPORTS_DIR)/6_eco_drc.rpt
+  set ::env(HIC_ECO_ROUTE_CONGESTION) $::env(REPORTS_DIR)/congestion_eco.rpt
+  set log $::env(LOG_DIR)/6_eco_route_$::route_round.log
+  set start [clock seconds]
+  if { [catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+                  [file join $::flow_dir metal_eco_route.tcl] >& $log } message] } {
+    utl::error FLW 869 "The route session stopped, see $log: [lindex [split $message \n] 0]"
+  }
+  set seconds [expr { [clock seconds] - $start }]
+
+  set summary {}
+  set input [open $stem.summary r]
+  while { [gets $input line] >= 0 } {
+    dict set summary [lindex $line 0] [lrange $line 1 end]
+  }
+  close $input
+  foreach key {violations held freed} {
+    if { ![dict exists $summary $key] } {
+      utl::error FLW 873 "$stem.summary gives no $key."
+    }
+  }
+
+  set freed [dict get $summary freed]
+  set before [def_routes $stem.def $freed]
+  set after [def_routes $stem.routed.def [concat $names $freed]]
+  set copied {}
+  foreach name $names {
+    lappend copied $name
+  }
+  foreach name $freed {
+    if { [dict get $before $name] ne [dict get $after $name] } {
+      set net [$::block findNet $name]
+      if { [$net getNonDefaultRule] ne "NULL" || "TAPER" in [dict get $before $name] } {
+        utl::error FLW 874 "The route session moved $name, whose wires follow a non-default rule."
+      }
+      lappend copied $name
+      note_net $net
+      say "neighbour net $name moved off a connected pin, [pin_count $net] pins"
+    }
+  }
+  foreach name $copied {
+    set net [$::block findNet $name]
+    if { ![dict exists $after $name] && [pin_count $net] > 1 } {
+      utl::error FLW 875 "The route session left $name unrouted."
+    }
+    encode_route $net [expr { [dict exists $after $name] ? [dict get $after $name] : {} }]
+  }
+
+  # The copy must read back exactly as the session wrote it.
+  write_def $stem.copied.def
+  set copies [def_routes $stem.copied.def $copied]
+  foreach name $copied {
+    if { [dict exists $after $name] && [dict get $copies $name] ne [dict get $after $name] } {
+      utl::error FLW 876 "The routing of $name differs from the route session's after the copy."
+    }
+  }
+  say "Route session $::route_round: [dict get $summary held] nets held, [llength $freed] left free beside\
+    the connected pins, [llength $copied] nets copied back, [lindex [dict get $summary violations] 0]\
+    routing violations, $seconds s"
+  return [lindex [dict get $summary violations] 0]
+}
+
+set violations [route_nets [dict keys $changed] $connected]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+say "Routing violations $violations, antenna violations $antennas"
+
 # A rerouted long net can break the antenna rule, and a metal-only change cannot add a diode. A net over the
-# rule after detailed routing loses its wires and is routed again among the new ones, up to twice.
+# rule loses its wires and is routed again among the new ones, up to twice.
 proc antenna_nets { report } {
   set nets {}
   set input [open $report r]
@@ -614,35 +810,22 @@ proc antenna_nets { report } {
   return $nets
 }
 
-set start [clock seconds]
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set global_seconds [expr { [clock seconds] - $start }]
-set start [clock seconds]
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-say "Incremental route: global $global_seconds s, detailed [expr { [clock seconds] - $start }] s"
-
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-say "Routing violations $violations, antenna violations $antennas"
 for { set round 1 } { $antennas > 0 && $violations == 0 && $round <= 2 } { incr round } {
   set nets [antenna_nets $::env(REPORTS_DIR)/6_eco_antennas.log]
   file rename -force $::env(REPORTS_DIR)/6_eco_antennas.log $::env(REPORTS_DIR)/6_eco_antennas_$round.log
-  global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    dict set changed $name $net
+    note_net $net
   }
-  global_route -end_incremental
-    set start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [detailed_route_num_drvs]
+  set violations [route_nets $nets {}]
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-  say "Antenna round $round: [join $nets {, }] routed again in [expr { [clock seconds] - $start }] s,\
-    routing violations $violations, antenna violations $antennas"
+  say "Antenna round $round: [join $nets {, }] routed again, routing violations $violations,\
+    antenna violations $antennas"
 }
+say "Nets changed: [dict size $changed]"
 if { $violations > 0 || $antennas > 0 || ![design_is_routed] } {
   write_db $::env(RESULTS_DIR)/6_eco_failed.odb
   utl::error FLW 862 "The rerouted layout is not clean, see 6_eco_failed.odb"
