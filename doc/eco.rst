@@ -176,6 +176,8 @@ with an error, and writes no result, on:
   without a leaf buffer that has room;
 * a tie swap with no unconnected tie of the other value within 10 um;
 * a changed net that ends with no driver or two, with no load unless a tie drives it, or with over eight loads;
+* a route session that stops, a held net whose patch the session cannot copy, a moved neighbour with a
+  non-default rule, and a copied net that does not read back exactly as the session routed it;
 * routing violations or an unrouted net after the reroute, and antenna violations that are left after two more
   rounds. The database is then kept as ``6_eco_failed.odb`` for inspection, and nothing else is written.
 
@@ -216,11 +218,13 @@ nets, since the router redrew a few neighbouring wires. The equivalence and RTL 
 the patched RTL, and the gate-level bench passed every run with REVISION at 0x010101.
 
 On release 2.1's layout (run ``eco_2_1``) the stage took the REVISION twin 1.92 um away and the two inverters of
-cluster 42, 33 and 45 um from their pins, and rerouted 5 nets. Sign-off passed 30 checks, the frozen check and the
-gate-level bench with REVISION at 0x020101 among them, but counted 22 changed nets against the goal of 20 in
-``hic_eco.toml`` and ended SIGNOFF FAIL. Cluster 42 stands within 10 um of the idle gate's place, where the root
-nets of the gated and the always-on tree start, which is the likely reason that the router redrew more
-neighbouring wires than on release 2.0 (12 changed nets). The goal is kept as it was set for release 1.1.
+cluster 42, 33 and 45 um from their pins, and rerouted 5 nets. With the detailed router run on the whole
+database, sign-off counted 22 changed nets against the goal of 20 in ``hic_eco.toml``, twelve of them clock
+nets of the root, and ended SIGNOFF FAIL. The route now runs in a session of its own with every other wire
+held. On the same layout (run ``eco_2_1_held``) it left 5 nets free beside the pair's pins, moved 2 of them,
+and took 76 s. Sign-off counted 7 changed nets and ended SIGNOFF PASS with 31 checks, the frozen check and the
+gate-level bench with REVISION at 0x020101 among them (``runs/eco_2_1.rst``). The goal is kept as it was set
+for release 1.1.
 
 Release 1.1.2
 -------------

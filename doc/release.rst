@@ -6,13 +6,17 @@ Release 2.1
 
 Release 2.1 is the layout of run ``signoff_2_1``: ``make signoff`` from a clean clone of commit ``587b6d3``
 with an empty ``build/``. Sign-off ended SIGNOFF PASS with 29 checks passed, the frozen testbench passed at
-``LANES`` 2 and 3 and on the close-strobes case, the idle test passed, every own check passed along with the bad
-input that it must refuse, and the proof ECO
-made again against 2.1 passed 30 of its 31 sign-off checks on the frozen base layers but failed its own goal of
-at most 20 rerouted nets (22), so ``make signoff`` ended with exit status 2 at its last step. The release bars (``signoff run
-signoff/hic.toml --release``, run ``signoff_2_1_release`` from commit ``e8ab594``) ended SIGNOFF PASS with 30
-checks.
-``git checkout 587b6d3 && make signoff`` rebuilds it into an empty ``build/``.
+``LANES`` 2 and 3 and on the close-strobes case, the idle test passed, and every own check passed along with
+the bad input that it must refuse. The release bars (``signoff run signoff/hic.toml --release``, run
+``signoff_2_1_release`` from commit ``e8ab594``) ended SIGNOFF PASS with 30 checks. In that run the proof ECO
+made again against 2.1 passed 30 of its 31 sign-off checks on the frozen base layers, but failed its own goal
+of at most 20 rerouted nets (22), so ``make signoff`` ended with exit status 2 at its last step.
+
+The ECO's route now runs in a session of its own that holds every other wire. ``make signoff`` from a clean
+clone of commit ``b1d5c18`` (run ``rebuild_2_1``) built the same databases from floorplan to the final stage
+and the same GDS, passed sign-off and every own check again, and signed the ECO off with 7 changed nets (run
+``eco_2_1_rebuild``, ``runs/eco_2_1.rst``). ``git checkout b1d5c18 && make signoff`` rebuilds release 2.1 and
+its ECO into an empty ``build/``.
 
 Release 2.1 keeps the function of release 2.0 bit for bit, every target of the specification, both modes and
 release 2.0's abstract, and takes idle power down on new base layers. REVISION reads 0x020100. The testbench and
@@ -37,6 +41,8 @@ repair
 own checks of the abstract, the tie reach, the idle    ``make check-abstract``, ``make check-ties``, ``make
 and sustained budgets, and scan shift power and drop   idle-power``, ``make shift-power``, ``make shift-ir``
 the proof ECO made again against 2.1 (METAL 0 to 1)    ``eco/revision_metal1/``
+the ECO's route in a session that holds every other    ``flow/metal_eco.tcl``, ``flow/metal_eco_route.tcl``
+wire
 =====================================================  ==============================================================
 
 Known weaknesses: the idle gate's assertion runs on RTL only, since netlists carry no assertion and sign-off

@@ -51,6 +51,9 @@ Run                      Stage reached               WNS (ns)  TNS (ns)  Hold (n
 ``signoff_2_1_release``  release bars, SIGNOFF PASS  +0.322    0         +0.040     0         0    785,267
 ``eco_2_1``              ECO sign-off, SIGNOFF FAIL  +0.322    0         +0.040     0         0    785,267
 ``power_2_1``            power account of 2.1        \-        \-        \-         \-        \-   \-
+``eco_2_1_held``         ECO sign-off, SIGNOFF PASS  +0.322    0         +0.040     0         0    785,267
+``rebuild_2_1``          sign-off, SIGNOFF PASS      +0.322    0         +0.040     0         0    785,267
+``eco_2_1_rebuild``      ECO sign-off, SIGNOFF PASS  +0.322    0         +0.040     0         0    785,267
 =======================  ==========================  ========  ========  =========  ========  ===  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there. The
@@ -66,4 +69,6 @@ figures are those of sign-off's record check on release 1.1's layout as make reb
 which runs no DRC, and the ``eco_1_1_2`` figures are the ECO's sign-off on that rebuild
 (``runs/release_1_1_2.rst``). The ``trial_2_1`` figures are sign-off's on the first layout of the 2.1 RTL, which
 failed equiv, rtl and record (``runs/signoff_2_1.rst``), and ``power_2_1`` is ``make power-account`` on the
-layout of run ``signoff_2_1``.
+layout of run ``signoff_2_1``. The ``eco_2_1_held`` figures are the ECO's sign-off on that layout with the route
+session that holds every other wire, and ``rebuild_2_1`` is ``make signoff`` of commit b1d5c18, which built the
+same layout again, with ``eco_2_1_rebuild`` as its ECO (``runs/eco_2_1.rst``).

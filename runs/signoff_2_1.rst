@@ -236,6 +236,10 @@ redrew more neighbouring wires there. The changed nets were not compared wire by
 20 was set for release 1.1 and is kept, so the ECO is not signed off on 2.1 and ``make signoff`` ended with exit
 status 2 (177 minutes in all). Release 2.1 is the layout before it, whose sign-off and own checks all passed.
 
+The ECO's route was later moved into a session of its own that holds every other wire, and ``make signoff``
+of commit b1d5c18 (run ``rebuild_2_1``) rebuilt this layout with the same databases and signed the ECO off with
+7 changed nets (``runs/eco_2_1.rst``).
+
 Not run or open
 ---------------
 
@@ -249,8 +253,10 @@ Not run or open
   see the idle gate. ``make bench-idle`` catches it (run by hand on the mutated RTL: "idle gate still open
   100000 cycles after the configuration").
 * The front unit test fails the renewed strobes case at ``LANES = 3`` (``snapshot word 121``), on this RTL and
-  on commit 1ffa732 alike, while the frozen testbench passes that case at ``LANES = 3``. It is listed in
-  ``doc/verification.rst``.
+  on commit 1ffa732 alike, while the frozen testbench passes that case at ``LANES = 3``. The cause was later
+  traced to the bench, which expected a snapshot word that the design may leave unwritten for a dropped
+  symbol (``doc/verification.rst``).
 * Ring memory 2's write data keeps 0.040 ns of hold at fast, as above.
-* The proof ECO fails its own goal on rerouted nets (22 against 20), as above, so it is not signed off on 2.1.
+* The proof ECO fails its own goal on rerouted nets (22 against 20), as above, so it is not signed off in this
+  run. It signed off in run ``rebuild_2_1``.
 * Not checked: capture-mode timing and test patterns, dynamic IR drop, and the block in a chip.

@@ -25,7 +25,7 @@ interior.
 | 2.1 | `587b6d3` | `signoff_2_1` (`runs/signoff_2_1.rst`) | SIGNOFF PASS | SIGNOFF PASS, run `signoff_2_1_release` from `e8ab594` | 37,446 | 785,267 | 4,569,715 | 0.490 | 14.325 |
 | ECO `revision_metal1` on 1.1 | `a63ff7b` | `eco_revision_metal1` (`runs/eco_revision_metal1.rst`) | SIGNOFF PASS, frozen base layers | not a release | | | | | |
 | ECO `revision_metal1` on 2.0 | `1f789c7` | `eco_2_0` (`runs/signoff_2_0.rst`) | SIGNOFF PASS, frozen base layers | not a release | | | | | |
-| ECO `revision_metal1` on 2.1 | `587b6d3` | `eco_2_1` (`runs/signoff_2_1.rst`) | SIGNOFF FAIL on its own goal of 20 rerouted nets (22 counted); 30 checks pass, frozen base layers unchanged | not a release | | | | | |
+| ECO `revision_metal1` on 2.1 | `b1d5c18` | `eco_2_1_rebuild` inside `rebuild_2_1` (`runs/eco_2_1.rst`) | SIGNOFF PASS, frozen base layers, 7 changed nets | not a release | | | | | |
 
 Each release's layout run is one `make signoff` from a clean clone of its commit with an empty `build/`, in which
 sign-off ended SIGNOFF PASS and every own check passed along with the bad input that it must refuse. Release
@@ -63,8 +63,8 @@ the specification and release 2.0's abstract:
   abstract and the grid equal to 2.0's;
 - the shared ties keep their 30 um reach on the final layout (`make check-ties`), and scan shift power and its
   static drop are measured (`make shift-power`, `make shift-ir`);
-- REVISION reads 2.1.0, and the metal-only ECO `revision_metal1` is made again against it; on 2.1 it fails its
-  own goal on rerouted nets (below).
+- REVISION reads 2.1.0, and the metal-only ECO `revision_metal1` is made again against it and signs off, now
+  routed in a session that holds every other wire (below).
 
 Release 1.1.2 is release 1.1 with the input stage fix for close strobes (review finding V1) made in metal, on the
 spares and REVISION tie pairs that 1.1 placed: 24 gates, four flops stitched into the scan chains and one tie
@@ -77,10 +77,12 @@ layout from commit `97c5233` on). `git checkout 1f789c7 && make signoff` gives r
 of it. Release 1.1.2 has no base layers of its own: `make release-1-1-2` from commit `ddf892a` archives commit
 `a1cc191` into `build/release_1_1/source/`, builds release 1.1's layout there with that commit's own `make final`,
 holds it to release 1.1's record, and then lays out the ECO `eco/release_1_1_2` on it, signs it off and runs the
-own checks in `build/eco/release_1_1_2/`. `git checkout 587b6d3 && make signoff` gives release 2.1 and then its
-ECO on top of it. The commits after it change documents, pictures, reports and the record rows, and leave the
-RTL, the constraints and the flow as they are. Releases 2.0 and 1.1.2 are not changed by release 2.1 and still
-rebuild from their own commits as above. `doc/release.rst` gives what each release holds and its known
+own checks in `build/eco/release_1_1_2/`. `git checkout b1d5c18 && make signoff` gives release 2.1 and then its
+signed-off ECO on top of it (run `rebuild_2_1`, the same databases as `signoff_2_1` from floorplan to the final
+stage). Release 2.1's first run, from `587b6d3`, built that layout too, and its ECO failed its own goal. The
+commits after `587b6d3` change the ECO's route stage, the front unit test, documents, pictures, reports and the
+record rows, and leave the RTL, the constraints and the layout flow as they are. Releases 2.0 and 1.1.2 are not
+changed by release 2.1 and still rebuild from their own commits as above. `doc/release.rst` gives what each release holds and its known
 weaknesses.
 
 ## Targets and results
@@ -133,12 +135,16 @@ found no change in the base layers, placement, pins, outline and clock tree, and
 REVISION reading 0x020001. The tie swap of commit `a1904ee` took the last candidate tie in place of the nearest,
 which on this layout lay 51.66 um away, and the swap was refused; commit `1f789c7` mended it.
 
-On release 2.1's layout (run `eco_2_1`, inside `make signoff` of `587b6d3`) the same change swapped the REVISION
-tie of bit 0 to its twin 1.92 um away, took two spare inverters of cluster 42 and rerouted 5 nets, with no cell
-moved or resized. Its sign-off passed 30 checks, the frozen base layers among them, and REVISION read 0x020101
-in every gate-level run, but sign-off counted 22 changed nets against the ECO's own goal of 20, so it ended
-SIGNOFF FAIL (`runs/signoff_2_1.rst`). Cluster 42 stands beside the idle gate at the middle of the gated tree,
-which is the likely reason that the router redrew more neighbouring wires than on release 2.0 (12).
+On release 2.1's layout the same change swaps the REVISION tie of bit 0 to its twin 1.92 um away, takes two
+spare inverters of cluster 42 and reroutes 5 nets, with no cell moved or resized. In release 2.1's first run
+(`eco_2_1`, inside `make signoff` of `587b6d3`) the detailed router ran on the whole database and redrew the
+wires of neighbouring nets, twelve of them clock nets of the root, so sign-off counted 22 changed nets against
+the ECO's own goal of 20 and ended SIGNOFF FAIL. The stage now routes the changed nets in an OpenROAD session of its own
+that holds every other wire as fixed, and leaves free only the nets whose wires cross a newly connected pin
+(`doc/eco.rst`). In `make signoff` of `b1d5c18` (run `eco_2_1_rebuild`) sign-off counted 7 changed nets, the 5
+rerouted and 2 neighbours moved off the spare pair's pins, and ended SIGNOFF PASS with 31 checks, setup
++0.322 ns, hold +0.040 ns, the frozen base layers and REVISION at 0x020101 in every gate-level run
+(`runs/eco_2_1.rst`).
 
 Release 1.1's ECO ran on the layout of `signoff_1_1` (`runs/eco_revision_metal1.rst`) and signed off with 31
 checks, REVISION reading 0x010101.
@@ -179,14 +185,13 @@ layout, its hand-off views (`make views`) and the integration notes, in releases
 its figures above. Release 1.1.2 makes the close-strobes fix in metal on release 1.1's base layers and signs off,
 with every own check passing along with its bad input. Release 2.1 meets every target at slow and fast in both
 modes, its idle power of 0.490 mW and sustained power of 14.325 mW at slow are inside the release's budgets of
-1.30 and 14.49 mW, and its abstract equals release 2.0's. Its proof ECO made again against 2.1 passed 30 sign-off
-checks with the base layers frozen, but failed its own goal of at most 20 rerouted nets (22), so `make signoff`
-of `587b6d3` ended with exit status 2 after the release's own checks had all passed. Nothing is pending
-(`signoff/pending` is empty).
+1.30 and 14.49 mW, and its abstract equals release 2.0's. Its proof ECO, made again against 2.1, signs off with
+the base layers frozen and 7 changed nets, and `make signoff` of `b1d5c18` ends with exit status 0 (run
+`rebuild_2_1`). Nothing is pending (`signoff/pending` is empty).
 
-The figures of release 2.1 come from the runs named above, on commit `587b6d3` (release bars from `e8ab594`), and
-those of release 2.0 from commit `1f789c7` (release bars from `3c561c8`); the documents are those of the commit
-that lands this README. Releases 1.0, 1.1 and 2.0 are not changed and still rebuild from their commits, and
+The figures of release 2.1 come from the runs named above, on commit `587b6d3` (release bars from `e8ab594`),
+and those of its ECO from run `rebuild_2_1` on commit `b1d5c18`. Those of release 2.0 come from commit
+`1f789c7` (release bars from `3c561c8`). The documents are those of the commit that lands this README. Releases 1.0, 1.1 and 2.0 are not changed and still rebuild from their commits, and
 release 1.1.2 rebuilds with `make release-1-1-2`.
 
 Open, none of them a sign-off failure:
@@ -206,10 +211,9 @@ Open, none of them a sign-off failure:
 - `drop_in_queue1` in `rtl/hic_input.sv` is proven unreachable and stays as a guard;
 - hold at fast keeps 0.040 ns, at a write data input of ring memory 2 against that SRAM's 0.381 ns hold time;
   the routed repair's full reroute takes back what its 0.12 ns margin gave (`runs/signoff_2_1.rst`);
-- the proof ECO `revision_metal1` on release 2.1 (run `eco_2_1`) changed 22 nets in sign-off's count against its
-  goal of 20: the stage rerouted 5, and its spare pair sits in cluster 42 beside the idle gate, the likely
-  reason that the router redrew more neighbouring wires than on 2.0 (12); every other check of its sign-off
-  passed;
+- the ECO's route session keeps every other wire, so a change whose new pins lie under other wires depends on
+  the nets that it frees there, and the stage stops rather than copy a moved net that carries a non-default
+  rule;
 - no ECO has taken a spare flop on releases 2.0 or 2.1 yet (release 1.1.2 took four on release 1.1's);
 - in release 1.1.2, `drop_in_queue1` stays as a guard whose unreachability was proved on 2.0's RTL only, and the
   renewed strobes case is the only block-level test of the fix on the ECO's netlist besides sign-off's
