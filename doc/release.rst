@@ -15,8 +15,9 @@ of at most 20 rerouted nets (22), so ``make signoff`` ended with exit status 2 a
 The ECO's route now runs in a session of its own that holds every other wire. ``make signoff`` from a clean
 clone of commit ``b1d5c18`` (run ``rebuild_2_1``) built the same databases from floorplan to the final stage
 and the same GDS, passed sign-off and every own check again, and signed the ECO off with 7 changed nets (run
-``eco_2_1_rebuild``, ``runs/eco_2_1.rst``). ``git checkout b1d5c18 && make signoff`` rebuilds release 2.1 and
-its ECO into an empty ``build/``.
+``eco_2_1_rebuild``, ``runs/eco_2_1.rst``). The release bars from commit a76ab03 on that layout (run
+``rebuild_2_1_release``) ended SIGNOFF PASS with 30 checks. ``git checkout b1d5c18 && make signoff`` rebuilds
+release 2.1 and its ECO into an empty ``build/``.
 
 Release 2.1 keeps the function of release 2.0 bit for bit, every target of the specification, both modes and
 release 2.0's abstract, and takes idle power down on new base layers. REVISION reads 0x020100. The testbench and

@@ -54,6 +54,7 @@ Run                      Stage reached               WNS (ns)  TNS (ns)  Hold (n
 ``eco_2_1_held``         ECO sign-off, SIGNOFF PASS  +0.322    0         +0.040     0         0    785,267
 ``rebuild_2_1``          sign-off, SIGNOFF PASS      +0.322    0         +0.040     0         0    785,267
 ``eco_2_1_rebuild``      ECO sign-off, SIGNOFF PASS  +0.322    0         +0.040     0         0    785,267
+``rebuild_2_1_release``  release bars, SIGNOFF PASS  +0.322    0         +0.040     0         0    785,267
 =======================  ==========================  ========  ========  =========  ========  ===  ==========
 
 Hold is measured with ideal clocks before the clock tree, so its misses at the SRAM inputs are expected there. The
@@ -71,4 +72,5 @@ which runs no DRC, and the ``eco_1_1_2`` figures are the ECO's sign-off on that 
 failed equiv, rtl and record (``runs/signoff_2_1.rst``), and ``power_2_1`` is ``make power-account`` on the
 layout of run ``signoff_2_1``. The ``eco_2_1_held`` figures are the ECO's sign-off on that layout with the route
 session that holds every other wire, and ``rebuild_2_1`` is ``make signoff`` of commit b1d5c18, which built the
-same layout again, with ``eco_2_1_rebuild`` as its ECO (``runs/eco_2_1.rst``).
+same layout again, with ``eco_2_1_rebuild`` as its ECO and ``rebuild_2_1_release`` as the release bars on it
+from commit a76ab03 (``runs/eco_2_1.rst``).

@@ -105,6 +105,9 @@ and its ``6_final.odb`` is byte for byte the same. Its sign-off:
 
 with ``nets_rerouted`` 7 against the goal of 20, setup +0.322 ns and hold +0.040 ns.
 
+The release bars (``signoff run signoff/hic.toml --release``) from commit a76ab03 on this layout (run
+``rebuild_2_1_release``) ended SIGNOFF PASS with 30 checks, the record check among them.
+
 Not run or open
 ---------------
 

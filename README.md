@@ -79,7 +79,7 @@ of it. Release 1.1.2 has no base layers of its own: `make release-1-1-2` from co
 holds it to release 1.1's record, and then lays out the ECO `eco/release_1_1_2` on it, signs it off and runs the
 own checks in `build/eco/release_1_1_2/`. `git checkout b1d5c18 && make signoff` gives release 2.1 and then its
 signed-off ECO on top of it (run `rebuild_2_1`, the same databases as `signoff_2_1` from floorplan to the final
-stage). Release 2.1's first run, from `587b6d3`, built that layout too, and its ECO failed its own goal. The
+stage, with release bars SIGNOFF PASS from `a76ab03`, run `rebuild_2_1_release`). Release 2.1's first run, from `587b6d3`, built that layout too, and its ECO failed its own goal. The
 commits after `587b6d3` change the ECO's route stage, the front unit test, documents, pictures, reports and the
 record rows, and leave the RTL, the constraints and the layout flow as they are. Releases 2.0 and 1.1.2 are not
 changed by release 2.1 and still rebuild from their own commits as above. `doc/release.rst` gives what each release holds and its known
