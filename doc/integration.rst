@@ -552,12 +552,12 @@ layout                                            pass, 7 macros, 1,084 grid
 Revision and metal-only changes
 -------------------------------
 
-Software and testers read the layout's revision from REVISION at 0x30 (the interface document), which reads
-0x00020000 in release 2.0 (0x00010100 in release 1.1). The block carries 69 clusters of spare cells and a tie
-pair for each REVISION bit, so a fix after masks can be made in metal only (the metal-only ECO document). Such
-an ECO keeps the base layers, the outline, the pins and the clock tree, so the chip's floorplan and abstract
-stay as they are. Its timing
-views, netlists, SPEF and GDS are rebuilt from the ECO's layout (``make eco-views``) and replace the release's.
+Software and testers read the layout's revision from REVISION at 0x30, whose value in this release the
+interface document gives. The block carries 69 clusters of spare cells and a tie pair for each REVISION bit,
+so a fix after masks can be made in metal only (the metal-only ECO document). Such an ECO keeps the base
+layers, the outline, the pins and the clock tree, so the chip's floorplan and abstract stay as they are. Its
+timing views, netlists, SPEF and GDS are rebuilt from the ECO's layout (``make eco-views``) and replace the
+release's.
 
 Not checked
 -----------

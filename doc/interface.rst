@@ -123,10 +123,11 @@ Only the values of ``sample_i``, ``sample_q`` and ``symbol_start`` at that edge 
 ignored when no sample is accepted. The block places no requirement on ``sample_*`` while ``sample_ready`` is
 low.
 
-The accepted sample waits in a one-sample input register until its 32-cycle slot can start, and
-``sample_ready`` is high only while that register is empty. So a second sample can be accepted while the
-first one's slot runs, and with ``sample_valid`` held high one sample is accepted every 32 cycles (a symbol of
-2,160 samples in 69,120 cycles). The input register stays full, and ``sample_ready`` low, in these cases:
+The accepted sample waits in a one-sample input register until the prefilter takes it, which it does at most
+once every 32 cycles, and ``sample_ready`` is high only while that register is empty. So with ``sample_valid``
+held high after a pause, the second sample is accepted a few cycles after the first, and every later one 32
+cycles after the one before (a symbol of 2,160 samples in 69,120 cycles). The input register stays full, and
+``sample_ready`` low, in these cases:
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +136,8 @@ first one's slot runs, and with ``sample_valid`` held high one sample is accepte
    * - Cause
      - Released when
    * - core reset
-     - the core is out of reset, two ``clk`` edges after ``rst_n`` rises
+     - the core is out of reset, and ``sample_ready`` rises one ``clk`` edge later, at the third ``clk`` edge
+       after ``rst_n`` rises (the fourth if ``rst_n`` rises just before an edge)
    * - slot in progress
      - the previous sample's slot ends
    * - ring full (the sample's ring write would overwrite a window that is still to be transformed)
@@ -196,9 +198,9 @@ Each complete symbol sends 382 bins, in symbols' order and in increasing bin num
 demodulator can count bins or watch ``bin_index`` return to 356. The canceller makes at most one bin every two
 cycles, so ``bin_valid`` can drop between bins of a symbol even with ``bin_ready`` held high.
 
-With ``bin_ready`` high and samples at the full rate, the last bin of a symbol is taken within the
-specification's limit of 30,000 cycles after the acceptance of that symbol's last sample (about 23,800
-expected). When ``bin_ready`` stays low, the two-entry output buffer fills and the window job stops. The next
+With ``bin_ready`` high, at any input rate, the last bin of a symbol is taken within the specification's limit
+of 30,000 cycles after the acceptance of that symbol's last sample (about 23,800 at the full rate, the slowest
+case). When ``bin_ready`` stays low, the two-entry output buffer fills and the window job stops. The next
 tap job cannot start, and the ring or the snapshot fills, so ``sample_ready`` falls and no sample is lost. At
 the full input rate, a stall that begins during a symbol's bins lowers ``sample_ready`` after
 roughly 78,000 cycles, when the following symbol's window is about to be overwritten. When ``bin_ready`` returns,
@@ -307,7 +309,7 @@ of symbol 5, and symbol 6 is processed with 3 throughout.
      - REVISION
      - RO
      - constant
-     - bits 7:0 METAL, bits 15:8 MINOR, bits 23:16 MAJOR (0x00010100 in release 1.1)
+     - bits 7:0 METAL, bits 15:8 MINOR, bits 23:16 MAJOR (0x00020100 in release 2.1)
 
 The reset values of SPIKE, MODULUS, AMPLITUDE and CLIP are those of the specification's Registers table, which
 are set from the model's suppression run. SPIKE_INDEX resets to ``L / 2``.
@@ -315,9 +317,11 @@ are set from the model's suppression run. SPIKE_INDEX resets to ``L / 2``.
 Reserved bits read as zero and ignore writes, and a write with reserved bits set is otherwise carried out.
 SPIKE_VALUE reads back in bits 15:0 without sign extension. AMPLITUDE is accepted up to 32,767, but the host
 saturates above 19,894. METRIC is loaded when the error of a symbol's position 2,159 is done, and SYMBOLS and
-DROPPED count up by one at each event.
-REVISION reads 0x00010100 in release 1.1, and its METAL field goes up with each metal-only revision of the
-layout. A write to it ends with ``apb_slverr``, as for the other read-only registers.
+DROPPED count up by one at each event. METRIC changes, and DROPPED counts a drop, within 300 ``clk`` cycles of
+the acceptance of position 2,159 or of the dropping strobe, unless a bin stall has filled the ring or the
+snapshot and holds the input (Bin interface).
+REVISION's METAL field goes up with each metal-only revision of the layout. A write to it ends with
+``apb_slverr``, as for the other read-only registers.
 
 SPIKE_VALUE and SPIKE_INDEX load the taps only at a restart (core reset, or a strobe that latches
 ``ENABLE = 1`` after ``ENABLE = 0``). From every strobe on they also set the target of the tap leak, and
@@ -422,7 +426,7 @@ from the resets, none of them changes a bin.
      - The transfer is abandoned and has no effect.
    * - ``rst_n`` falls around a read
      - If a synchronized copy of ``rst_n`` is low in the ``clk`` cycle in which the read takes its data or in
-       either of the two cycles after it, the read ends with ``apb_slverr``. An OKAY read returns the value from
+       any of the three cycles after it, the read ends with ``apb_slverr``. An OKAY read returns the value from
        before the reset, never a torn one.
    * - ``rst_n`` falls around a write
      - Treated as a read is. The write ends with ``apb_slverr`` and its value is lost with the rest of the

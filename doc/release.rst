@@ -49,10 +49,11 @@ wire
 Known weaknesses: the idle gate's assertion runs on RTL only, since netlists carry no assertion and sign-off
 refuses the idle test's checker in the frozen testbench; mutant 25 (the idle count that never falls) survives
 sign-off and is caught only by ``make bench-idle``; ring memory 2's write data keeps 0.040 ns of hold at fast
-against the routed repair's 0.12 ns margin. The front unit test failed the renewed strobes case at
-``LANES = 3`` on the release's RTL, as on release 2.0's. The fault was in the bench, which expected a snapshot
-word that the design may leave unwritten for a dropped symbol, and the corrected bench passes
-(``doc/verification.rst``).
+against the routed repair's 0.12 ns margin; ``drop_in_queue1`` stays as a guard whose unreachability was
+proved on release 2.0's RTL, and no proof has been run on release 2.1's. The front unit test failed the renewed
+strobes case at ``LANES = 3`` on the release's RTL, as on release 2.0's. The fault was in the bench, which
+expected a snapshot word that the design may leave unwritten for a dropped symbol, and the corrected bench
+passes (``doc/verification.rst``).
 
 Release 2.0
 -----------
@@ -319,9 +320,8 @@ Release 2.0:
 * The block has 37,370 logic cells in sign-off's count, still 21% over the 31,000 planned, for the reasons
   that the specification gives under Sizes and margins (review finding R8). What is left is mostly storage that
   the function needs, the butterfly's multiplier and the inversion (``runs/area_1_1.rst``).
-* ``drop_in_queue1`` of ``rtl/hic_input.sv`` (a drop that meets its open in queue entry 1) is proven
-  unreachable by k-induction, because the input stage takes a sample only while at most one waits. It stays in
-  the RTL as a guard, so no test can reach that branch.
+* ``drop_in_queue1`` of ``rtl/hic_input.sv`` (a drop that meets its open in queue entry 1) stays in the RTL as
+  a guard. Its unreachability was proved on release 2.0's RTL, and no proof has been run on release 2.1's.
 * ``flow/ties.tcl`` places every shared tie within 30 um of its loads, but detailed placement and the routed
   repair move the registers afterwards. On the final layout 69 of the 615 shared ties have a load beyond
   30 um (71 after detailed placement), the farthest at 42.7 um. The largest tie net reads 84.5 fF at slow

@@ -208,7 +208,8 @@ Open, none of them a sign-off failure:
 - at `LANES = 3` the front unit test does not compare word 23 of a symbol that a strobe on the next sample
   drops, since the design may leave that word unwritten and nothing reads it; the test's two failing strobes
   runs were traced to this and to its half check (`doc/verification.rst`);
-- `drop_in_queue1` in `rtl/hic_input.sv` is proven unreachable and stays as a guard;
+- `drop_in_queue1` in `rtl/hic_input.sv` stays as a guard; its unreachability was proved on release 2.0's RTL,
+  and no proof has been run on release 2.1's;
 - hold at fast keeps 0.040 ns, at a write data input of ring memory 2 against that SRAM's 0.381 ns hold time;
   the routed repair's full reroute takes back what its 0.12 ns margin gave (`runs/signoff_2_1.rst`);
 - the ECO's route session keeps every other wire, so a change whose new pins lie under other wires depends on
