@@ -138,8 +138,8 @@ cycles after the one before (a symbol of 2,160 samples in 69,120 cycles). The in
    * - core reset
      - the core is out of reset, and ``sample_ready`` rises one ``clk`` edge later, at the third ``clk`` edge
        after ``rst_n`` rises (the fourth if ``rst_n`` rises just before an edge)
-   * - slot in progress
-     - the previous sample's slot ends
+   * - prefilter busy
+     - the prefilter takes the sample, 32 cycles after it took the previous one
    * - ring full (the sample's ring write would overwrite a window that is still to be transformed)
      - the engine has read that window
    * - strobe sample while both snapshot halves are owned
@@ -179,9 +179,9 @@ leave on the bin interface. The table gives the outcome of each kind of strobe.
    * - strobe while ``ENABLE = 0`` is active that latches ``ENABLE = 0``
      - the sample is discarded and no symbol opens
 
-While ``ENABLE = 0`` is active, accepted samples are discarded without a slot and without a ring write, so
-neither a slot in progress, a full ring nor the snapshot holds them back. The rate at which they are accepted
-is not specified.
+While ``ENABLE = 0`` is active, accepted samples are discarded without a prefilter run, a slot or a ring
+write, so neither a busy prefilter, a full ring nor the snapshot holds them back. The rate at which they are
+accepted is not specified.
 
 Bin interface
 -------------
